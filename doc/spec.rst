@@ -1,0 +1,561 @@
+Haldena-TRE specification
+=========================
+
+Haldena-TRE relays N9 GTP-U tunnels in an intermediate UPF. For each
+tunneled packet it receives the 64-byte outer header window from the
+parser, looks up the incoming TEID in a session table, writes a new outer
+IPv4 or IPv6, UDP and GTP-U header for the next hop, and hands the window to
+the buffer manager. Headers whose TEID is not installed go out unchanged and
+flagged, for the slow path. The chip carries four engines, each serving
+400 Gb/s of minimum-size tunneled packets.
+
+The engine is built in ASAP7 and closed at 1.0 GHz in the SS corner
+(0.63 V, 100 C). It has eight identical hardened slices ``tre_slice``, each
+with its own session table, and a top level ``tre_top`` with the ingress,
+dispatch, merge and egress paths, the AHB-Lite register port and the
+session-update engine. Ports, registers, byte rules and the outcome of
+every request are given in the interface document (Haldena-TRE interface);
+this document describes how the engine meets them.
+
+Rate and size
+-------------
+
+A minimum tunneled frame is about 80 bytes, plus 20 bytes of preamble and
+inter-frame gap, so 400 Gb/s is 500 M headers/s. At 1.0 GHz the engine must
+take one header every two cycles. A window is two 256-bit beats, so ingress
+and egress each move one beat every cycle.
+
+All headers of one session go to the same slice, selected by a hash of the
+TEID, so every slice must run at the full header rate on its own. The
+number of slices sets the capacity (1,024 sessions each) and not the
+throughput. Eight slices give 8,192 sessions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - limit of the specification
+   * - ``tre_slice``
+     - 26,000
+     - 52,000
+   * - ``tre_top`` own logic
+     - 16,000 (about 20,000 with the egress buffer)
+     - 32,000
+   * - engine, eight slices
+     - 224,000
+     -
+
+``NUM_SLICES`` is 8 or 6, whichever brings the engine nearest 224,000
+cells at the first synthesis. The count and the choice are recorded in the
+run records.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 1.0 ns (10 ns in scan shift)
+     - ingress, dispatch, slices, merge, egress, update engine, counters
+   * - ``fab_clk``
+     - 2.5 ns (10 ns in scan shift)
+     - AHB-Lite slave and the write side of the command FIFO
+
+The two clocks are asynchronous. Each reset pin is asserted
+asynchronously and released through a two-flop synchronizer
+(``tre_reset_sync``) in its own domain. These are the only flops with an
+asynchronous reset, because no ASAP7 scan flop has one. Every other register
+resets synchronously from the synchronizer output. In ``scan_mode`` the
+synchronizers are bypassed from the pins, so the tester controls the reset.
+The slices receive the synchronized core reset through one register per
+slice, as a synchronous input.
+
+Each reset is also synchronized into the other domain. The command FIFO is
+held in reset on each side while either reset is asserted. This is what
+keeps a reset of one domain from replaying or losing half of a command: a
+FIFO whose pointers were reset on one side only would replay old entries
+into the cleared table.
+
+Core reset alone
+   Every header inside the engine is lost. ``ing_ready`` and ``egr_valid``
+   fall. The per-slice command queues, the counters and the failure log are
+   cleared. After the release every slice clears its session table in 256
+   cycles, and ``ing_ready`` rises when all slices have finished. The fabric
+   side answers accesses to core-side registers and to the command window
+   with ERROR until it sees the release, and a core-side read that is
+   waiting when the core enters reset also ends with ERROR.
+
+Fabric reset alone
+   The AHB-Lite slave, the written-word flags and the command FIFO are
+   reset. Commands already taken into the core domain finish. Headers are
+   not affected.
+
+Top-level units
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - unit
+     - domain
+     - function
+   * - ``tre_ingress``
+     - core
+     - port registers and skid buffer, beat pairing, well-formed check,
+       TEID extraction, slice hash, slot phase alignment, egress credits
+   * - ``tre_dispatch``
+     - core
+     - header beats broadcast eastward, one register per slice column,
+       per-slice valid and the phase bit
+   * - ``tre_merge``
+     - core
+     - eastward OR-merge of slice outputs, one register per column
+   * - ``tre_egress``
+     - core
+     - buffer of 13 headers, credit return, output registers
+   * - ``tre_ahb_slave``
+     - fabric
+     - AHB-Lite slave, fabric-side registers, command window
+   * - ``tre_cmd_cdc``
+     - both
+     - command FIFO (fabric to core), register read request and reply
+       (core to fabric), status synchronizers
+   * - ``tre_update_engine``
+     - core
+     - command decode, slice select, a queue per slice, two commands in
+       flight per slice, result collection and failure log
+   * - ``tre_counters``
+     - core
+     - per-slice header, miss and command-result counters
+
+Synchronizers, reset synchronizers, clock gates and SRAMs sit behind the
+wrappers ``tre_sync``, ``tre_reset_sync``, ``tre_clock_gate``,
+``tre_sram_256x128``, ``tre_rf_128x64`` and ``tre_sram_64x256``.
+
+Slot phase
+~~~~~~~~~~
+
+A slot is two core cycles. In every slice a header owns phase 0 of its slot
+at every stage, and the update unit owns phase 1. The ingress toggles a
+phase bit every cycle from reset and dispatches first beats only in phase 0.
+The phase bit travels through the dispatch registers with the beats, as
+``hin_phase``, so each slice follows the ingress phase although the
+dispatch depth differs by column.
+
+Flow control
+~~~~~~~~~~~~
+
+Flow control is by credit, so the slices and the merge never stall. The
+ingress issues a header only when the egress buffer has a free header slot
+for every header in flight. The credit loop at the latency limit is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the loop
+     - cycles
+   * - dispatch to the egress buffer, at most
+     - 21
+   * - second beat leaves
+     - 1
+   * - credit return pipeline
+     - 3
+   * - credit register
+     - 1
+   * - total
+     - 26
+
+At one header every two cycles, 26 cycles hold 13 headers, so the buffer
+holds 13 headers (26 beats of 289 bits, 7,514 flops). With ten credits the
+engine would reach only 0.38 to 0.48 headers per cycle. The buffer's data
+registers are clock-gated by their write enable.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cycles
+   * - ingress register, second beat, TEID and slice hash
+     - 3
+   * - spine dispatch (column k: k + 1) and merge (column k: 4 - k)
+     - 5
+   * - slice, ``hin`` to ``hout``
+     - 11
+   * - egress cut-through and output register
+     - 1
+   * - total, limit 24
+     - 20
+
+The phase alignment can add one cycle. Because dispatch and merge together
+take five stages for every column and every slice has the same latency,
+headers leave the slices in dispatch order and never meet at the merge.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - unit
+     - memories
+     - function
+   * - ``tre_slice_in``
+     -
+     - link registers, beat capture, TEID side band
+   * - ``tre_way_hash``
+     -
+     - four H3 hashes of the TEID, 8-bit index per way
+   * - ``tre_session_way`` (x4)
+     - one ``fakeram_256x128`` each
+     - read in phase 0, key compare in the read cycle, write in phase 1
+   * - ``tre_lookup_select``
+     -
+     - hit select, entry decode, miss flag
+   * - ``tre_seq_table``
+     - four ``fakeregfile_128x64``
+     - sequence number and epoch, read, increment, write back, forwarding
+   * - ``tre_template_table``
+     - one ``fakeram7_64x256``
+     - peer template read
+   * - ``tre_hdr_delay``
+     -
+     - window assembly, held for the lookup latency
+   * - ``tre_rewrite``
+     -
+     - new outer header, lengths and IPv4 checksum, two stages
+   * - ``tre_realign``
+     -
+     - inner byte shift and masking, two stages
+   * - ``tre_slice_out``
+     -
+     - link registers
+   * - ``tre_table_update``
+     -
+     - commands as pipeline tokens, staging register, source addresses,
+       table clear
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - per slice
+     - organisation
+     - content
+   * - ``fakeram_256x128``
+     - 4
+     - single port, 256 words of 128 bits
+     - one session way
+   * - ``fakeregfile_128x64``
+     - 4
+     - one read and one write port, 128 words of 64 bits, bit mask
+     - two sequence records per word
+   * - ``fakeram7_64x256``
+     - 1
+     - single port, 64 words of 256 bits
+     - peer templates
+
+Nine macros per slice make 72 in the engine. The macro area of a slice is
+4 x 16.72 x 84.0 + 4 x 8.36 x 33.6 + 33.25 x 46.8 = 8,298 um2.
+
+Session entry, 128 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 127
+     - valid
+   * - 126:95
+     - key TEID
+   * - 94:63
+     - outgoing TEID
+   * - 62:57
+     - template index
+   * - 56:51
+     - QFI
+   * - 50:0
+     - zero
+
+Sequence record, 32 bits: bits 31:16 the sequence number, bits 15:8 the
+relocation epoch, bits 7:0 zero. The record of way ``w`` at index ``i`` is
+in regfile ``w``, word ``i / 2``, half ``i mod 2`` (half 1 in bits 63:32).
+The record is found from the way index alone, so all four regfiles are read
+in parallel with the template, without waiting for the selected entry.
+
+The template format is given in the interface document. Source addresses
+are registers in each slice, because an IPv6 address pair alone fills the
+256-bit template word.
+
+Pipeline
+~~~~~~~~
+
+Edges are counted from the edge that registers a header's first beat in
+``tre_slice_in``. Even edges are phase 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - header
+   * - e0
+     - first beat and TEID registered (second beat at e1)
+   * - e1
+     - four way indices registered
+   * - e2
+     - session SRAMs read; the key compare runs in the read cycle
+   * - e3
+     - hit and entry per way registered; the template index of the hit is
+       selected towards the template SRAM
+   * - e4
+     - template SRAM and the four regfiles read; selected entry registered
+   * - e5
+     - sequence record written back; lookup result registered
+   * - e6, e7
+     - rewrite
+   * - e8, e9
+     - realign
+   * - e10
+     - first beat at ``hout`` (second beat at e11)
+
+The key compare is the tightest fixed path: SRAM read 218 ps plus the 10%
+derate, the wire to the compare, a 32-bit equality and the register, about
+550 ps, alone in its cycle.
+
+Sequence loop
+~~~~~~~~~~~~~
+
+Headers of one session can reach a slice two cycles apart, so the record is
+read, incremented and written back within two cycles. A header reads its
+record at e4 (phase 0) and writes it at e5 (phase 1). Update tokens read at
+phase-1 edges and write at phase-0 edges. A read never relies on the
+regfile's read-during-write: every read is forwarded, per regfile, from the
+write that lands at the same edge, matched on the word and merged bit by
+bit through that write's mask. A header writes only the sequence bits, a
+relocation only the epoch bits, and an install or a move the whole record.
+
+A token that changes entries writes them at its SRAM edge W (phase 1),
+reads records at W + 2 and writes them at W + 3, the same offsets as a
+header's entry read, record read and record write. A header that read the
+old entry reads its record before W + 3 and sees the old epoch. A header
+that read the new entry reads its record at W + 3 or later and sees the new
+epoch, through forwarding at W + 3. A relocation is therefore atomic, and
+the sequence number runs on through it. A move takes its record from the
+forwarded value, so the session's count continues at the new place.
+
+Update commands
+~~~~~~~~~~~~~~~
+
+Commands are three AHB-Lite words. The write to the last word pushes them
+into the command FIFO, so a lost write can never shift the framing of later
+commands, and a push whose first two words were not both accepted since the
+last push is refused with ERROR. At one zero-wait write per fabric cycle the
+port takes 133 M commands/s, above the 125 M/s that eight slices at one
+command per 64 cycles need.
+
+The update engine sends each command to the slice of its key (broadcast
+commands to all slices) through a queue per slice. A slice holds two
+commands: it works on one while the next waits, and the engine keeps a
+credit of two per slice. A busy slice therefore never holds back the others
+until its own queue is full.
+
+Inside the slice a command becomes tokens in phase-1 cycles: probe passes
+that read the candidate places, and one commit token that writes. An
+install probes the key's four places; if all are taken it probes each
+occupant's other three places (one pass per occupant, pipelined) and moves
+the first occupant that has a free place. This is one level of
+displacement. Every command finishes within 64 cycles.
+
+The load that one level of displacement reaches was measured by a
+simulation of the interface's install order on random keys of one slice:
+the first ``FULL`` came at 75% load on average over 200 fills (60% to 85%),
+against 47% without displacement. Keys allocated as consecutive TEIDs fill
+worse, because the H3 hashes are linear: the first ``FULL`` came at 36% to
+45% in five such fills. The TEID allocator should therefore scramble the
+TEIDs it hands out.
+
+Templates and source addresses are written through a 256-bit staging
+register in every slice, filled by broadcast ``STAGE`` commands, and copied
+by one commit token, so a header never sees half of an address.
+
+Floorplan
+---------
+
+The top is near square, about 395 x 388 um. The slices stand in two rows of
+four, north and south of a horizontal spine 40 um tall that runs from the
+ingress pins on the west edge to an east strip 28 um wide. Data flows west
+to east along the spine. The upper row is placed R0 and the lower row MX,
+so every slice has its pins on the edge that faces the spine. Channels
+between slices in a row are 6 um wide and hold no cells. The east strip
+holds the egress buffer beside the egress pins at the spine's height, the
+AHB-Lite slave and the CDC at its south end beside the AHB-Lite pins, and a
+25 x 25 um keep-out at the northeast corner for the die's process and
+thermal monitor: no cells and no routing on M1 to M7. The northeast slice
+ends about 5 um west of the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dimension
+     - derivation
+     - value
+   * - top width
+     - 4 slices of 86 um, 3 channels of 6 um, east strip 28 um, margins
+     - about 395 um
+   * - top height
+     - 2 slices of 172 um, spine 40 um, margins
+     - about 388 um
+   * - slice height
+     - two 84 um SRAMs stacked, rows and halo
+     - about 172 um
+   * - slice width
+     - core area / height
+     - about 86 um
+   * - slice core area
+     - 8,298 um2 of macros + standard-cell area after the scan swap / 0.52
+     - from the netlist
+
+The slice starts at 52% utilization, counted on the netlist after the scan
+swap (SDFHx1 is 0.365 um2 against 0.292 for DFFHQNx1). Hold buffers at the
+1,392 SRAM inputs (50 ps of hold each) and the clock tree come later and
+take up to 8 points. The height fits two session SRAMs stacked, so the
+width follows from the area.
+
+In the slice, the four session ways stand in two stacks along the west
+and east edges (west stack MY, east stack R0), with their pins facing the
+centre column of about 52 um. The lookup logic sits in the middle of the
+centre column between the way pins, the sequence regfiles beside it, the
+template SRAM centred at the far end from the pins, and the header delay,
+rewrite and realign next to the link pins. The rows beside the template
+SRAM are about 9.6 um long, which the stock tap script leaves without taps,
+so the flow's own tap script puts a tap at both ends of every short row.
+Wires may cross the SRAMs on M5 and M6, above their M4 obstructions.
+Macros are not rotated, because their M4 pins would then run against the
+layer direction.
+
+Slice pins are on the spine edge: ``hin_*`` in the west half, ``hout_*`` in
+the east half and ``upd_*`` in the middle. Top pins: ingress and the scan
+ports on the west edge with ``core_clk``, egress on the east edge at the
+spine's height, AHB-Lite with ``fab_clk`` on the south edge under the east
+strip.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Slices route on M2 to M6 and the top on M2 to M7. The slice grid has M1
+and M2 rails and M5 and M6 straps, with a macro grid over each SRAM's M4
+supply pins; its M6 straps are its supply pins. The top grid is an M8 and
+M9 mesh with vias through M7 to the slices' M6 pins and to the spine's own
+straps. The chip's bumps over the block are modelled as VDD and VSS feed
+points on M9 every 50 um, each the size of a 16 um pad.
+
+Static IR drop is limited to 3% per rail, shared out as 2.0% for the top
+and 1.0% for the slice, because the drops of the two levels add. Macro power
+for the analysis is 1.5 mW per 256x128 or 64x256 SRAM and 0.5 mW per
+128x64 regfile, 8 mW per slice.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters on the west edge beside the ingress pins and is carried
+to the middle of the spine, where a balanced trunk taps each slice's clock
+pin (the middle of its spine edge) and the spine's register groups. The
+spine's registers are balanced against the slices' internal insertion
+delay, read from slice timing views written from the routed slice, one
+corner per session, from a constraint file without ``set_driving_cell``.
+With the driving cell, every arc gains about 25 ps and hides hold misses at
+the top. The slice keeps 5 ps of hold margin at its ports for the
+difference between flat and hierarchical timing. SRAM clock pins hang on the
+register tree. ``fab_clk`` enters on the south edge and clocks only the
+east strip's AHB-Lite logic.
+
+Wide pipeline registers are clock-gated by stage valid through
+``tre_clock_gate``. The gate enable includes the synchronous reset, and
+valid and control bits stay on the free-running clock, so a reset always
+reaches every register.
+
+Timing budgets
+--------------
+
+Setup is closed at SS (0.63 V, 100 C) and hold at FF and SS, with 5% OCV on
+cells and nets, 10% on the SRAMs (which have only a typical view), 3% of the
+period as setup uncertainty (30 ps core, 75 ps fabric) and 8 ps as hold
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - input delay
+     - output delay
+   * - ingress and egress
+     - ``core_clk``
+     - 450 ps
+     - 500 ps
+   * - AHB-Lite
+     - ``fab_clk``
+     - 1.0 ns
+     - 1.0 ns
+   * - slice links, at the slice
+     - ``core_clk``
+     - 550 ps
+     - 550 ps
+
+Every slice port is registered inside the slice and in the spine. The slice
+constraints give the outside 550 ps of each 1.0 ns link path, which covers
+the spine register's clock-to-output, the spine wire and the channel; the
+slice keeps 450 ps less the uncertainty for its input buffer and wire. Port
+drivers are BUFx4 and loads 5 fF at both levels.
+
+Crossings are the command FIFO's Gray pointers and words, the register read
+request and reply, the status bits and the reset synchronizers. Each is
+bounded by ``set_max_delay`` of 1.0 ns without clock latency, with its hold
+check removed.
+
+Test
+----
+
+Scan flops are SDFHx1 (QN only), swapped in and stitched by the flow's own
+script after global placement, one clock domain to a chain, at most about
+3,000 flops to a chain. Each slice has two chains. The top's core domain
+has over 9,000 flops (the egress buffer alone 7,514), so it has four core
+chains, plus one fabric chain: 21 chains in all with eight slices. Clock
+gates take ``scan_en`` on their test enable. Synchronizer first stages never
+end a chain.
+
+Kit update
+----------
+
+After the design signs off, the kit release bars every xp33 cell and every
+SLVT scan flop, and raises wire capacitance by 10% on M1 to M3 and 6% on M4
+to M7. A script writes the updated kit from the installed one. Eighteen
+functions exist only as xp33 cells, so the ECO replaces each with its AO or
+OA twin and an inverter, or two levels of gates, legalizes in place, and
+equivalence proves the change. The ECO works on the frozen slice and top
+databases with the same limits, and keeps the outline, macro placement and
+pins.
+
+Verification
+------------
+
+The reference model (``model/tre_model_pkg.sv``) implements the interface
+document. The self-checking top-level testbench compares every egress beat
+with the model, and checks the port rules in every cycle. Its runs and the
+review findings they cover are listed in the design review document
+(Haldena-TRE design review). The slice is tested where it stands, through
+the top's bench.

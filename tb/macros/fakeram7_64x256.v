@@ -1,0 +1,24 @@
+// Template SRAM model
+
+module fakeram7_64x256 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input      [5:0]   addr_in,
+  input      [255:0] wd_in,
+  output reg [255:0] rd_out
+);
+
+  reg [255:0] mem [0:63];
+
+  // write the word or read it
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
