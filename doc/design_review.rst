@@ -23,8 +23,8 @@ and the project's own work added P1.
        header reads the old epoch with the new tunnel, and whole-record
        writes of the two undo each other.
      - serious
-     - Every record read is forwarded from the regfile write at the same
-       edge. Headers write only sequence bits, relocations only epoch bits,
+     - Every record read is forwarded, whole word, from the regfile write
+       at the same edge. Headers write only sequence bits, relocations only epoch bits,
        through the mask. A token's record access keeps a header's offsets
        from its entry access.
      - bench ``relocate``

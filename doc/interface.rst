@@ -203,7 +203,10 @@ offset otherwise. Every header is sent to the slice that its TEID selects,
 well formed or not.
 
 The inner length ``L`` is the IPv4 total length minus 44, or the IPv6
-payload length minus 24.
+payload length minus 24. The container bytes are counted from its length
+byte, which is byte 0. New length fields are computed modulo 2^16, so an
+IPv6 packet of more than 65,491 inner bytes cannot be relayed to an IPv4
+peer.
 
 Egress
 ------
@@ -346,9 +349,11 @@ UDP and GTP-U follow at offset ``U`` (20 for IPv4, 40 for IPv6):
    * - 20
      - 0x01
    * - 21
-     - the incoming container byte 1, unchanged
+     - the incoming container byte 1 (window byte 41 over IPv4, 61 over
+       IPv6), unchanged
    * - 22
-     - bits 7:6 of the incoming container byte 2, then the session's QFI
+     - bits 7:6 of the incoming container byte 2 (window byte 42 or 62),
+       then the session's QFI
    * - 23
      - 0x00
 

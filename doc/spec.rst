@@ -344,9 +344,12 @@ read, incremented and written back within two cycles. A header reads its
 record at e4 (phase 0) and writes it at e5 (phase 1). Update tokens read at
 phase-1 edges and write at phase-0 edges. A read never relies on the
 regfile's read-during-write: every read is forwarded, per regfile, from the
-write that lands at the same edge, matched on the word and merged bit by
-bit through that write's mask. A header writes only the sequence bits, a
-relocation only the epoch bits, and an install or a move the whole record.
+write that lands at the same edge when the word matches. Every writer reads
+the whole word one edge before it writes, with the same forwarding, so the
+register copy of each write holds the complete new word and a matching read
+takes it whole. The regfile itself is written through the bit mask: a
+header writes only the sequence bits, a relocation only the epoch bits, and
+an install or a move the whole record.
 
 A token that changes entries writes them at its SRAM edge W (phase 1),
 reads records at W + 2 and writes them at W + 3, the same offsets as a

@@ -69,6 +69,22 @@ module tre_slice
   logic [255:0]                          res_template;
   logic [31:0]                           res_src_ipv4;
   logic [127:0]                          res_src_ipv6;
+  logic                                  win_valid;
+  logic [511:0]                          win_data;
+  logic [31:0]                           win_meta;
+  logic                                  win_format_ok;
+  logic                                  win_ipv6;
+  logic                                  rewrite_valid;
+  logic                                  rewrite_hit;
+  logic                                  rewrite_in_ipv6;
+  logic                                  rewrite_out_ipv6;
+  logic [511:0]                          rewrite_data;
+  logic [31:0]                           rewrite_meta;
+  logic [31:0]                           rewrite_status;
+  logic                                  realign_valid;
+  logic [511:0]                          realign_data;
+  logic [31:0]                           realign_meta;
+  logic [31:0]                           realign_status;
 
   // link input
   tre_slice_in u_slice_in (
@@ -212,22 +228,82 @@ module tre_slice
     .commit_source       (commit_source)
   );
 
-  // ---------------------------------------------------------------------
-  // Header datapath
-  //
-  // tre_hdr_delay, tre_rewrite, tre_realign and tre_slice_out go here. They
-  // take beat_valid, beat_last, beat_data and beat_meta, and the lookup
-  // result res_* in the cycle after it is registered, which is five cycles
-  // after the first beat's cycle in beat_*. Until they are instantiated the
-  // link output stays idle.
-  // ---------------------------------------------------------------------
+  // header window
+  tre_hdr_delay u_hdr_delay (
+    .core_clk      (core_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .in_valid      (beat_valid),
+    .in_last       (beat_last),
+    .in_data       (beat_data),
+    .in_meta       (beat_meta),
+    .win_valid     (win_valid),
+    .win_data      (win_data),
+    .win_meta      (win_meta),
+    .win_format_ok (win_format_ok),
+    .win_ipv6      (win_ipv6)
+  );
 
-  assign hout_valid = 1'b0;
-  assign hout_last = 1'b0;
-  assign hout_data = '0;
-  assign hout_meta = '0;
+  // outer header rewrite
+  tre_rewrite u_rewrite (
+    .core_clk         (core_clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .win_valid        (win_valid),
+    .win_data         (win_data),
+    .win_meta         (win_meta),
+    .win_format_ok    (win_format_ok),
+    .win_ipv6         (win_ipv6),
+    .res_valid        (res_valid),
+    .res_hit          (res_hit),
+    .res_out_teid     (res_out_teid),
+    .res_qfi          (res_qfi),
+    .res_seq          (res_seq),
+    .res_epoch        (res_epoch),
+    .res_template     (res_template),
+    .res_src_ipv4     (res_src_ipv4),
+    .res_src_ipv6     (res_src_ipv6),
+    .rewrite_valid    (rewrite_valid),
+    .rewrite_hit      (rewrite_hit),
+    .rewrite_in_ipv6  (rewrite_in_ipv6),
+    .rewrite_out_ipv6 (rewrite_out_ipv6),
+    .rewrite_data     (rewrite_data),
+    .rewrite_meta     (rewrite_meta),
+    .rewrite_status   (rewrite_status)
+  );
 
-  // ---------------------------------------------------------------------
+  // inner byte realignment
+  tre_realign u_realign (
+    .core_clk         (core_clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .rewrite_valid    (rewrite_valid),
+    .rewrite_hit      (rewrite_hit),
+    .rewrite_in_ipv6  (rewrite_in_ipv6),
+    .rewrite_out_ipv6 (rewrite_out_ipv6),
+    .rewrite_data     (rewrite_data),
+    .rewrite_meta     (rewrite_meta),
+    .rewrite_status   (rewrite_status),
+    .realign_valid    (realign_valid),
+    .realign_data     (realign_data),
+    .realign_meta     (realign_meta),
+    .realign_status   (realign_status)
+  );
+
+  // link output
+  tre_slice_out u_slice_out (
+    .core_clk       (core_clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .realign_valid  (realign_valid),
+    .realign_data   (realign_data),
+    .realign_meta   (realign_meta),
+    .realign_status (realign_status),
+    .hout_valid     (hout_valid),
+    .hout_last      (hout_last),
+    .hout_data      (hout_data),
+    .hout_meta      (hout_meta)
+  );
 
   // The flow stitches the scan chains.
   assign scan_out = '0;
