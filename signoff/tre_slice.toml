@@ -1,0 +1,41 @@
+include = "signoff/tre_slice.limits.toml"
+design = "designs/tre_slice.json"
+
+[files]
+synth = "build/tre_slice/synth.v"
+odb = "build/tre_slice/final.odb"
+gds = "build/tre_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tre_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tre_slice.sdc"]
+
+# link budgets at the slice edge: the spine keeps the other 450 ps
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
