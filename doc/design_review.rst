@@ -83,7 +83,9 @@ and the project's own work added P1.
      - The top's core domain holds over 9,000 flops, three times the chain
        limit in one chain.
      - serious
-     - Four core chains and one fabric chain at the top.
+     - Four core chains and one fabric chain at the top. The first
+       synthesis gave about 15,700 core flops, so the top now has six core
+       chains of about 2,600 flops and one fabric chain, 23 in all.
      - scan shift simulation; floorplan and scan check
    * - R10
      - One in-order command FIFO with one command per slice sustains about

@@ -108,10 +108,10 @@ clocks are asynchronous.
    * - ``scan_mode``
      - in
      - test mode, low in functional mode
-   * - ``scan_in[20:0]``
+   * - ``scan_in[22:0]``
      - in
-     - scan chain inputs, two per slice, then four core chains and one fabric chain
-   * - ``scan_out[20:0]``
+     - scan chain inputs, two per slice, then six core chains and one fabric chain
+   * - ``scan_out[22:0]``
      - out
      - scan chain outputs in the same order
 
@@ -418,7 +418,7 @@ writes, with an OKAY response. Writes to read-only registers are ignored.
      - fabric
      - bit 0 core running (core reset released, as seen in the fabric
        domain), bit 1 table clear done in every slice, bit 2 command FIFO
-       full
+       full (it follows a push one cycle late)
    * - 0x010
      - ``CMD0``
      - WO
@@ -444,7 +444,7 @@ writes, with an OKAY response. Writes to read-only registers are ignored.
      - RO
      - core
      - last failed command: bits 31:16 its word 0 bits 31:16, bits 6:4 the
-       slice, bits 2:0 the result code
+       slice, bits 2:0 the result code, other bits zero
    * - 0x038
      - ``FAIL_KEY``
      - RO
@@ -598,7 +598,8 @@ given the same ones.
    * - 58:0
      - zero
 
-Templates and source addresses are not cleared by a reset.
+Templates, source addresses and the staging registers are not cleared by
+a reset.
 
 Slice selection and way hashes
 ------------------------------
@@ -634,7 +635,8 @@ Requests that meet
      - every header sees the session either wholly before or wholly after
        the command: the old outgoing TEID, template, QFI and epoch, or all
        the new ones; which headers fall before is free for headers that
-       reach the slice within 64 cycles of the push
+       reach the slice within 64 cycles of the push, counted from the end of
+       the previous command's window when commands queue for one slice
    * - headers of one session back to back
      - consecutive sequence numbers, in egress order, whatever commands run
    * - a relocation or a move and headers of the session
@@ -659,15 +661,18 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own clock domain. Each is also synchronized into the
-other domain.
+other domain. Each reset pin must be held low for at least 20 ns, so that
+both domains see it.
 
 A core reset alone: the core domain stops, and every header inside the
 engine is lost. ``ing_ready`` and ``egr_valid`` go low. Counters, the
 failure log, the per-slice command queues and the command FIFO are cleared.
 After the release, every slice clears its session table, which takes 256
-cycles; then ``ing_ready`` rises. Until the fabric domain sees the release,
-accesses to core-side registers and to the command window get ERROR. Fabric
-registers answer as usual.
+cycles; then ``ing_ready`` rises. ``STATUS`` bit 0 falls within three ``fab_clk`` edges of
+``core_rst_n`` falling. From then until the fabric domain sees the release,
+accesses to core-side registers and to the command window get ERROR, and a
+core-side read that was waiting ends with ERROR. Fabric registers answer as
+usual.
 
 A fabric reset alone: the AHB port and the command FIFO are reset, and
 commands in the FIFO or half written are lost. Commands already taken into
