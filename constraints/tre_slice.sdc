@@ -1,0 +1,51 @@
+# Slice constraints
+
+# select mode
+if {![info exists SIGNOFF_MODE]} {
+  set SIGNOFF_MODE [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+}
+if {$SIGNOFF_MODE ni {func shift}} {
+  error "tre_slice.sdc: SIGNOFF_MODE is func or shift, not $SIGNOFF_MODE"
+}
+
+# core_clk
+if {$SIGNOFF_MODE eq "shift"} {
+  create_clock -name core_clk -period 10000 [get_ports core_clk]
+  set_clock_uncertainty -setup 300 [get_clocks core_clk]
+} else {
+  create_clock -name core_clk -period 1000 [get_ports core_clk]
+  set_clock_uncertainty -setup 30 [get_clocks core_clk]
+}
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Hold scan_en high in shift mode, so that every scan flop takes its scan
+# input and every clock gate passes the clock.
+if {$SIGNOFF_MODE eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# derate for variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have only a typical view, so they get twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_* */fakeram7_* */fakeregfile_*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_* */fakeram7_* */fakeregfile_*}]
+
+# set port drive and load
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 $outputs
+
+# Both ends of every link are registered. The outside of each 1 ns link
+# path, the spine register and wire, is given 550 ps, and the slice keeps
+# 450 ps.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 550 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 550 $outputs
+set_output_delay {*}$outside -min 0 $outputs

@@ -1,0 +1,92 @@
+# Flow settings
+
+# design and build folder
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "tre_slice"}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
+set sdc_file constraints/$design.sdc
+file mkdir $build_dir
+
+# kit views
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef [lindex [glob $kit_dir/lef/asap7_tech_1x_*.lef] 0]
+set site asap7sc7p5t
+set macro_names {fakeram_256x128 fakeregfile_128x64 fakeram7_64x256}
+
+# The first flavour gives the flops and ties. SLVT is held below a third of
+# the cells, which the reports stage checks.
+set vt_flavours {L R SL}
+set vt_lib_tags {L LVT R RVT SL SLVT}
+set slvt_limit_pct 32
+
+set cell_lefs {}
+foreach vt $vt_flavours {
+  lappend cell_lefs [lindex [glob $kit_dir/lef/asap7sc7p5t_28_${vt}_1x_*.lef] 0]
+}
+set macro_lefs {}
+set macro_libs {}
+foreach name $macro_names {
+  lappend macro_lefs $kit_dir/lef/$name.lef
+  lappend macro_libs $kit_dir/lib/NLDM/$name.lib
+}
+
+# Liberty of one corner (SS, TT or FF) for the given flavours. SIMPLE_RVT_FF
+# comes in two releases, and the older one is taken, as in the platform's
+# own list. The SRAMs have a typical view only, used at every corner.
+proc kit_liberty {corner flavours} {
+  set files {}
+  foreach vt $flavours {
+    set tag [dict get $::vt_lib_tags $vt]
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      set found [lsort [glob $::kit_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner}_nldm_*.lib*]]
+      lappend files [lindex $found 0]
+    }
+  }
+  return $files
+}
+
+# cells kept out of mapping and repair
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# synthesis
+set flop_cell DFFHQNx1_ASAP7_75t_[lindex $vt_flavours 0]
+set tie_high "TIEHIx1_ASAP7_75t_[lindex $vt_flavours 0] H"
+set tie_low "TIELOx1_ASAP7_75t_[lindex $vt_flavours 0] L"
+set synth_driver BUFx2_ASAP7_75t_[lindex $vt_flavours 0]
+set synth_load_ff 3.9
+set synth_delay_ps 760
+
+# floorplan
+set target_utilization 0.52
+set macro_halo 1.08
+set die_margin_x 1.08
+set die_margin_y 2.16
+set pin_layers_vertical {M5}
+set pin_layers_horizontal {M4}
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+
+# power grid
+set rail_width 0.018
+set strap_pitch 5.4
+
+# Scan chains per clock domain. They take the scan ports that the RTL ties
+# off, in this order.
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chains [dict get {tre_slice {core_clk 3} tre_top {core_clk 6 fab_clk 1}} $design]
+set scan_stripe 2.16
+set sync_first_stage {*stage1*}
+
+# placement
+set place_density 0.62
+set place_max_density 0.85
+set tree_leaf_buffer BUFx4f_ASAP7_75t_[lindex $vt_flavours 0]
+set tree_trunk_buffer BUFx12f_ASAP7_75t_[lindex $vt_flavours 0]
+set tree_fanout 24
+
+# routing
+set min_route_layer M2
+set max_route_layer M6
+set layer_adjustment 0.25

@@ -1,0 +1,50 @@
+# Top flow settings
+
+if {$design ne "tre_top"} {
+  error "top settings read for $design: run the top stages with DESIGN=tre_top"
+}
+
+# slice views
+set slice_master tre_slice
+set slice_lef [expr {[info exists ::env(SLICE_LEF)] ? $::env(SLICE_LEF) : "build/tre_slice/abstract/tre_slice.lef"}]
+set slice_lib [expr {[info exists ::env(SLICE_LIB)] ? $::env(SLICE_LIB) : "build/tre_slice/abstract/tre_slice_ss.lib"}]
+
+# netlist into the floorplan
+set netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "$build_dir/synth.v"}]
+
+# floorplan
+set top_die_margin 1.08
+set edge_clearance 2.16
+set channel_width 6.0
+set spine_height 40.0
+set strip_width 28.0
+set keepout_size 25.0
+set keepout_gap 5.0
+set top_pin_layers_horizontal {M4 M6}
+set top_pin_layers_vertical {M5 M7}
+set pin_length 0.5
+
+# Half a channel of row halo takes the channel rows out whole, and a halo of
+# the die margin does the same for the rows along the die edge.
+set row_halo_x [expr {$channel_width / 2}]
+set row_halo_y $top_die_margin
+
+# Space the V6 and V8 cuts wider than pdngen packs them, which the deck's
+# via spacing rules fail.
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+
+# M7 straps every two slice strap pitches. The M8 and M9 mesh puts three or
+# four straps of each net under every 16 um pad.
+set top_strap_width 0.544
+set top_strap_pitch [expr {2 * $strap_pitch}]
+set mesh_width 1.2
+set mesh_pitch 5.0
+set bump_pitch 50.0
+set pad_size 16.0
+
+# placement
+set top_place_density 0.55
+
+# routing
+set top_route_layer M7
