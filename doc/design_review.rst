@@ -84,8 +84,9 @@ and the project's own work added P1.
        limit in one chain.
      - serious
      - Four core chains and one fabric chain at the top. The first
-       synthesis gave about 15,700 core flops, so the top now has six core
-       chains of about 2,600 flops and one fabric chain, 23 in all.
+       synthesis gave about 15,700 core flops at the top and 6,650 in a
+       slice, so the top has six core chains of about 2,600 flops and one
+       fabric chain, and each slice three chains of about 2,200: 31 in all.
      - scan shift simulation; floorplan and scan check
    * - R10
      - One in-order command FIFO with one command per slice sustains about

@@ -108,10 +108,10 @@ clocks are asynchronous.
    * - ``scan_mode``
      - in
      - test mode, low in functional mode
-   * - ``scan_in[22:0]``
+   * - ``scan_in[30:0]``
      - in
-     - scan chain inputs, two per slice, then six core chains and one fabric chain
-   * - ``scan_out[22:0]``
+     - scan chain inputs, three per slice, then six core chains and one fabric chain
+   * - ``scan_out[30:0]``
      - out
      - scan chain outputs in the same order
 
@@ -751,10 +751,10 @@ registered at the slice edge and every output comes from a register.
    * - ``scan_en``
      - in
      - scan shift enable
-   * - ``scan_in[1:0]``
+   * - ``scan_in[2:0]``
      - in
      - scan chain inputs
-   * - ``scan_out[1:0]``
+   * - ``scan_out[2:0]``
      - out
      - scan chain outputs
 

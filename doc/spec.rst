@@ -535,9 +535,10 @@ Test
 
 Scan flops are SDFHx1 (QN only), swapped in and stitched by the flow's own
 script after global placement, one clock domain to a chain, at most about
-3,000 flops to a chain. Each slice has two chains. The top's core domain
-has about 15,700 flops (the egress buffer alone 7,514), so it has six core
-chains, plus one fabric chain: 23 chains in all with eight slices. Clock
+3,000 flops to a chain. A slice holds about 6,650 flops, so it has three
+chains. The top's core domain has about 15,700 flops (the egress buffer
+alone 7,514), so it has six core chains, plus one fabric chain: 31 chains
+in all with eight slices. Clock
 gates take ``scan_en`` on their test enable. Synchronizer first stages never
 end a chain.
 

@@ -21,8 +21,8 @@ module tre_slice
   output logic               upd_done,
   output logic [2:0]         upd_status,
   input  logic               scan_en,
-  input  logic [1:0]         scan_in,
-  output logic [1:0]         scan_out
+  input  logic [2:0]         scan_in,
+  output logic [2:0]         scan_out
 );
 
   logic                                  rst_n;

@@ -37,8 +37,8 @@ module tre_top #(
   // test ports
   input  logic                      scan_en,
   input  logic                      scan_mode,
-  input  logic [2*NUM_SLICES+6:0]   scan_in,
-  output logic [2*NUM_SLICES+6:0]   scan_out
+  input  logic [3*NUM_SLICES+6:0]   scan_in,
+  output logic [3*NUM_SLICES+6:0]   scan_out
 );
 
   localparam int COLUMNS = 4;
@@ -188,8 +188,8 @@ module tre_top #(
     .upd_done   (upd_done[0]),
     .upd_status (upd_status[0]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[1:0]),
-    .scan_out   (scan_out[1:0])
+    .scan_in    (scan_in[2:0]),
+    .scan_out   (scan_out[2:0])
   );
 
   tre_slice u_slice1 (
@@ -211,8 +211,8 @@ module tre_top #(
     .upd_done   (upd_done[1]),
     .upd_status (upd_status[1]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[3:2]),
-    .scan_out   (scan_out[3:2])
+    .scan_in    (scan_in[5:3]),
+    .scan_out   (scan_out[5:3])
   );
 
   tre_slice u_slice2 (
@@ -234,8 +234,8 @@ module tre_top #(
     .upd_done   (upd_done[2]),
     .upd_status (upd_status[2]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[5:4]),
-    .scan_out   (scan_out[5:4])
+    .scan_in    (scan_in[8:6]),
+    .scan_out   (scan_out[8:6])
   );
 
   tre_slice u_slice3 (
@@ -257,8 +257,8 @@ module tre_top #(
     .upd_done   (upd_done[3]),
     .upd_status (upd_status[3]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[7:6]),
-    .scan_out   (scan_out[7:6])
+    .scan_in    (scan_in[11:9]),
+    .scan_out   (scan_out[11:9])
   );
 
   // lower row, west to east
@@ -281,8 +281,8 @@ module tre_top #(
     .upd_done   (upd_done[4]),
     .upd_status (upd_status[4]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[9:8]),
-    .scan_out   (scan_out[9:8])
+    .scan_in    (scan_in[14:12]),
+    .scan_out   (scan_out[14:12])
   );
 
   tre_slice u_slice5 (
@@ -304,8 +304,8 @@ module tre_top #(
     .upd_done   (upd_done[5]),
     .upd_status (upd_status[5]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[11:10]),
-    .scan_out   (scan_out[11:10])
+    .scan_in    (scan_in[17:15]),
+    .scan_out   (scan_out[17:15])
   );
 
   tre_slice u_slice6 (
@@ -327,8 +327,8 @@ module tre_top #(
     .upd_done   (upd_done[6]),
     .upd_status (upd_status[6]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[13:12]),
-    .scan_out   (scan_out[13:12])
+    .scan_in    (scan_in[20:18]),
+    .scan_out   (scan_out[20:18])
   );
 
   tre_slice u_slice7 (
@@ -350,12 +350,12 @@ module tre_top #(
     .upd_done   (upd_done[7]),
     .upd_status (upd_status[7]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[15:14]),
-    .scan_out   (scan_out[15:14])
+    .scan_in    (scan_in[23:21]),
+    .scan_out   (scan_out[23:21])
   );
 
   // Tie off the top's own chains, which the flow stitches.
-  assign scan_out[2*NUM_SLICES+6:2*NUM_SLICES] = '0;
+  assign scan_out[3*NUM_SLICES+6:3*NUM_SLICES] = '0;
 
   // merge spine
   logic         merge_valid;
