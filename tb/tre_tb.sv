@@ -132,8 +132,8 @@ module tre_tb;
   // scan, held off
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
-  logic [20:0] scan_in = '0;
-  logic [20:0] scan_out;
+  logic [30:0] scan_in = '0;
+  logic [30:0] scan_out;
 
   // bus ready of the data phase
   logic other_phase = 1'b0;
@@ -201,6 +201,7 @@ module tre_tb;
   bit ingress_abort = 1'b0;
   int ingress_serial = 0;
   flight_t flight [$];
+  logic [31:0] accepted_count [SLICES] = '{default: 32'd0};
 
   // egress monitor
   int ready_mode = READY_HIGH;
@@ -428,6 +429,7 @@ module tre_tb;
         entry.serial = ingress_serial;
         ingress_serial++;
         flight.push_back(entry);
+        accepted_count[slice_of(parse_window(ingress_current.window, 1'b1).teid)]++;
         ingress_beat = 1;
         ingress_wait = ingress_current.split;
       end else begin
@@ -808,6 +810,7 @@ module tre_tb;
 
     // model and history
     core_reset();
+    accepted_count = '{default: 32'd0};
     key_history.delete();
     key_seen.delete();
     deferred.delete();
@@ -1584,6 +1587,66 @@ module tre_tb;
     end
   endtask
 
+  // Only the chosen occupant can move, and its lowest free way is the target, so any other choice ends in FULL.
+  task automatic prepare_displace(int slice, int occupant, int target, output logic [31:0] key,
+                                  output logic [31:0] moved);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      outcome_t preview;
+      logic [31:0] holder;
+      session_t blocker;
+      key = fresh_key(slice);
+      fill_candidates(slice, key, 4'b1111 & ~(4'd1 << occupant));
+
+      // block the ways below the target
+      holder = place(slice, occupant, int'(way_index(occupant, key))).key;
+      for (int v = 0; v < target; v++) begin
+        if (v != occupant) begin
+          occupy(slice, v, way_index(v, holder));
+        end
+      end
+
+      // An occupant landed in its way because its lower places were taken, so a lower target must be freed.
+      blocker = place(slice, target, int'(way_index(target, holder)));
+      if (blocker.valid && !is_slice_key(slice, blocker.key)) begin
+        queue_delete(blocker.key);
+        ahb_drain();
+      end
+
+      // check the model's choice
+      preview = install(slice, key, 32'd0, 6'd0, 6'd0, 1'b0);
+      moved = preview.moved_key;
+      if (preview.result == RESULT_OK_MOVED && preview.moved_from == 2'(occupant) &&
+          preview.moved_to == 2'(target)) begin
+        return;
+      end
+      note($sformatf("candidate set of %h gives result %0d, another key tried", key, preview.result));
+    end
+    fail($sformatf("bench: no candidate set in slice %0d moves occupant %0d to way %0d", slice, occupant, target));
+  endtask
+
+  // session kept for the whole run
+  function automatic bit is_slice_key(int slice, logic [31:0] key);
+    foreach (slice_keys[slice][i]) begin
+      if (slice_keys[slice][i] == key) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // live session in every way
+  task automatic fill_ways(int slice, output logic [31:0] keys [$]);
+    keys.delete();
+    for (int w = 0; w < WAYS; w++) begin
+      logic [7:0] index;
+      do begin
+        index = 8'(random32());
+      end while (place(slice, w, int'(index)).valid);
+      occupy(slice, w, index);
+      keys.push_back(place(slice, w, int'(index)).key);
+    end
+  endtask
+
   // Sessions
 
   task automatic install_sessions(int per_slice);
@@ -1838,9 +1901,9 @@ module tre_tb;
     // failure log
     fail_cmd = values[values.size() - 2];
     fail_key = values[values.size() - 1];
-    matched = fail_count == 0 && (fail_cmd & 32'hFFFF_0077) == 32'd0 && fail_key == 32'd0;
+    matched = fail_count == 0 && fail_cmd == 32'd0 && fail_key == 32'd0;
     for (int s = 0; s < SLICES; s++) begin
-      if (slice_failed[s] && (fail_cmd & 32'hFFFF_0077) == slice_fail_word[s] && fail_key == slice_fail_key[s]) begin
+      if (slice_failed[s] && fail_cmd == slice_fail_word[s] && fail_key == slice_fail_key[s]) begin
         matched = 1'b1;
       end
     end
@@ -2218,6 +2281,9 @@ module tre_tb;
 
   // displacement under full traffic
   task automatic run_displace();
+    // The candidate sets of all eight slices take about 50 us, so the watchdog waits longer.
+    watchdog_limit = 150000.0;
+
     for (int part = 0; part < 2; part++) begin
       logic [31:0] key;
       logic [31:0] moved;
@@ -2256,6 +2322,56 @@ module tre_tb;
       end
       drain_headers();
     end
+
+    // each occupant moved in turn, then FULL, in every slice
+    for (int s = 0; s < SLICES; s++) begin
+      logic [31:0] key;
+      logic [31:0] moved;
+      logic [31:0] follower;
+      int target;
+      for (int occupant = 0; occupant < WAYS; occupant++) begin
+        int others [$];
+
+        // target way turns with slice and occupant
+        for (int v = 0; v < WAYS; v++) begin
+          if (v != occupant) begin
+            others.push_back(v);
+          end
+        end
+        target = others[(s + occupant) % 3];
+        prepare_displace(s, occupant, target, key, moved);
+        note($sformatf("slice %0d: install of %h will move %h from way %0d to way %0d", s, key, moved, occupant,
+                       target));
+        commands_done();
+        wait_deadlines();
+
+        // move under a stream of the moved session
+        fork
+          send_stream(moved, moved, 40);
+        join_none
+        wait_cycles(20 + 5 * occupant);
+        queue_install(key, random32(), random_template(), 6'(random32()));
+        ahb_drain();
+        drain_headers();
+
+        // new session from zero
+        commands_done();
+        wait_deadlines();
+        for (int i = 0; i < 3; i++) begin
+          send_key(key);
+          send_key(moved);
+        end
+        drain_headers();
+      end
+
+      // The last moved session stands in the next set, so FULL shows that it sits where the model put it.
+      follower = key_for_place(s, target, way_index(target, moved));
+      fill_candidates(s, follower, 4'b1111);
+      commands_done();
+      expect_failure(command_word0(OPCODE_INSTALL, 6'(s), 6'd0), follower, 32'h0BAD_0010 + 32'(s), RESULT_FULL,
+                     $sformatf("install into a full set of slice %0d", s));
+      check_failure_order(s, follower);
+    end
   endtask
 
   // every slice at once
@@ -2266,19 +2382,54 @@ module tre_tb;
     join_none
     wait_cycles(50);
 
-    // commands to every slice
-    for (int round = 0; round < 3; round++) begin
-      for (int s = 0; s < SLICES; s++) begin
-        queue_relocate(slice_keys[s][round], random32(), random_template(), 6'(random32()));
-        queue_install(fresh_key(s), random32(), random_template(), 6'(random32()));
+    // commands to every slice, counter reads
+    fork
+      for (int round = 0; round < 3; round++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          queue_relocate(slice_keys[s][round], random32(), random_template(), 6'(random32()));
+          queue_install(fresh_key(s), random32(), random_template(), 6'(random32()));
+        end
+        if (round == 1) begin
+          queue_template(2, make_template(1'b0));
+        end
+        ahb_drain();
+        wait_cycles(120);
       end
-      if (round == 1) begin
-        queue_template(2, make_template(1'b0));
-      end
-      ahb_drain();
-      wait_cycles(120);
-    end
+      read_counts_in_traffic();
+    join
     drain_headers();
+  endtask
+
+  // A count read in traffic lies between the headers gone out before the access and those taken in by its end.
+  task automatic read_counts_in_traffic();
+    int reads;
+    int inside_count;
+    reads = 0;
+    inside_count = 0;
+    while (streams_running > 0) begin
+      int slice;
+      int id;
+      logic [31:0] low;
+      logic [31:0] high;
+      slice = reads % SLICES;
+      low = header_count[slice];
+      id = ahb_issue(1'b0, ADDRESS_COUNTERS + 12'(16 * slice), 32'd0);
+      ahb_wait(id);
+      high = accepted_count[slice];
+      if (ahb_error[id] || ahb_data[id] < low || ahb_data[id] > high) begin
+        fail($sformatf("HDR_COUNT[%0d] read %0d (%s), headers out before the read %0d, taken in by its end %0d",
+                       slice, ahb_data[id], response_name(ahb_error[id]), low, high));
+      end
+      if (high > low) begin
+        inside_count++;
+      end
+      reads++;
+    end
+    note($sformatf("%0d HDR_COUNT reads during traffic, %0d with headers of the slice inside", reads,
+                   inside_count));
+    if (inside_count == 0) begin
+      fail("bench: no HDR_COUNT read met headers of its slice inside the engine");
+    end
   endtask
 
   // one failing command
@@ -2297,7 +2448,7 @@ module tre_tb;
       fail($sformatf("%s: FAIL_COUNT %0d, model %0d", what, value, fail_count));
     end
     read_register(ADDRESS_FAIL_CMD, value);
-    if ((value & 32'hFFFF_0077) !== fail_word({word0, key, word2}, outcome)) begin
+    if (value !== fail_word({word0, key, word2}, outcome)) begin
       fail($sformatf("%s: FAIL_CMD %h, model %h", what, value, fail_word({word0, key, word2}, outcome)));
     end
     read_register(ADDRESS_FAIL_KEY, value);
@@ -2305,6 +2456,109 @@ module tre_tb;
       fail($sformatf("%s: FAIL_KEY %h, model %h", what, value, key));
     end
     note($sformatf("%s: result %0d logged", what, result));
+  endtask
+
+  // step along the expected log values
+  function automatic bit log_advance(logic [31:0] value, logic [31:0] expected [$], inout int position);
+    for (int p = position; p < expected.size(); p++) begin
+      if (value === expected[p]) begin
+        position = p;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The slow FULL install is still running when the next failure reaches the slice, and the log reads between
+  // the failures must step forward in push order.
+  task automatic check_failure_order(int slice, logic [31:0] full_key);
+    logic [95:0] commands [4];
+    logic [2:0] results [4] = '{RESULT_FULL, RESULT_EXISTS, RESULT_NOT_FOUND, RESULT_BAD_OPCODE};
+    logic [31:0] expected_words [$];
+    logic [31:0] expected_keys [$];
+    logic [31:0] present;
+    logic [31:0] value;
+    int read_ids [$];
+    int word_position;
+    int key_position;
+    int steps_seen;
+    int first_outcome;
+
+    // commands and the log they leave
+    present = slice_keys[slice][0];
+    commands[0] = {command_word0(OPCODE_INSTALL, 6'd5, 6'd1), full_key, 32'h0BAD_1000};
+    commands[1] = {command_word0(OPCODE_INSTALL, 6'd6, 6'd2), present, 32'h0BAD_1001};
+    commands[2] = {command_word0(OPCODE_DELETE, 6'd7, 6'd3), fresh_key(slice), 32'h0BAD_1002};
+    commands[3] = {4'd9, 6'd8, 6'd4, 16'd0, fresh_key(slice), 32'h0BAD_1003};
+    read_register(ADDRESS_FAIL_CMD, value);
+    expected_words.push_back(value);
+    read_register(ADDRESS_FAIL_KEY, value);
+    expected_keys.push_back(value);
+    first_outcome = outcomes.size();
+
+    // two pushes, reads, two more, reads
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int c = 2 * pair; c < 2 * pair + 2; c++) begin
+        queue_command(commands[c][95:64], commands[c][63:32], commands[c][31:0]);
+      end
+      for (int i = 0; i < 4; i++) begin
+        read_ids.push_back(ahb_issue(1'b0, ADDRESS_FAIL_CMD, 32'd0));
+        read_ids.push_back(ahb_issue(1'b0, ADDRESS_FAIL_KEY, 32'd0));
+      end
+    end
+    ahb_drain();
+    commands_done();
+
+    // results in the model
+    for (int c = 0; c < 4; c++) begin
+      outcome_t outcome;
+      outcome = outcomes[first_outcome + c];
+      if (outcome.result != results[c]) begin
+        fail($sformatf("bench: failing command %0d gives result %0d in the model, not %0d", c, outcome.result,
+                       results[c]));
+      end
+      expected_words.push_back(fail_word(commands[c], outcome));
+      expected_keys.push_back(commands[c][63:32]);
+    end
+
+    // reads in bus order
+    word_position = 0;
+    key_position = 0;
+    steps_seen = 0;
+    foreach (read_ids[i]) begin
+      int previous;
+      bit word_read;
+      word_read = i % 2 == 0;
+      value = ahb_data[read_ids[i]];
+      if (ahb_error[read_ids[i]]) begin
+        fail($sformatf("slice %0d: failure log read got ERROR", slice));
+        continue;
+      end
+      previous = word_read ? word_position : key_position;
+      if (word_read && !log_advance(value, expected_words, word_position)) begin
+        fail($sformatf("slice %0d: FAIL_CMD read %h after %h, out of the push order", slice, value,
+                       expected_words[word_position]));
+      end
+      if (!word_read && !log_advance(value, expected_keys, key_position)) begin
+        fail($sformatf("slice %0d: FAIL_KEY read %h after %h, out of the push order", slice, value,
+                       expected_keys[key_position]));
+      end
+      if ((word_read ? word_position : key_position) != previous) begin
+        steps_seen++;
+      end
+    end
+
+    // last failure stands
+    read_register(ADDRESS_FAIL_CMD, value);
+    if (value !== expected_words[4]) begin
+      fail($sformatf("slice %0d: FAIL_CMD %h after four failures, model %h", slice, value, expected_words[4]));
+    end
+    read_register(ADDRESS_FAIL_KEY, value);
+    if (value !== expected_keys[4]) begin
+      fail($sformatf("slice %0d: FAIL_KEY %h after four failures, model %h", slice, value, expected_keys[4]));
+    end
+    note($sformatf("slice %0d: four failures logged in push order, %0d steps seen by the reads between", slice,
+                   steps_seen));
   endtask
 
   // result codes
@@ -2317,6 +2571,8 @@ module tre_tb;
     logic [31:0] new_key;
     outcome_t preview;
     int way;
+    logic [31:0] way_keys [SLICES][$];
+    real normal_period;
 
     // OK_MOVED
     key = fresh_key(3);
@@ -2402,6 +2658,33 @@ module tre_tb;
     end
     drain_headers();
     note("replacing session started at sequence zero");
+
+    // a live session in every way of every slice
+    for (int s = 0; s < SLICES; s++) begin
+      fill_ways(s, way_keys[s]);
+    end
+    commands_done();
+    wait_deadlines();
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        foreach (way_keys[s][w]) begin
+          send_key(way_keys[s][w]);
+        end
+      end
+    end
+    drain_headers();
+    note("sessions in ways 0 to 3 of every slice relayed three times each");
+
+    // The clocks are asynchronous, so register reads must also hold with the core clock slower than the fabric's.
+    commands_done();
+    normal_period = core_period;
+    core_period = 10.0;
+    wait_cycles(2);
+    note("core clock slowed to 10 ns for back-to-back register reads");
+    check_counters();
+    core_period = normal_period;
+    wait_cycles(2);
+    note($sformatf("core clock back to %0.3f ns", core_period));
   endtask
 
   // egress stop and release
