@@ -52,6 +52,12 @@ foreach assignment $parameters {
 read_slang {*}$slang_args {*}$sources
 hierarchy -check -top $top
 
+# Drop the width parameter that read_slang leaves on black-box instances,
+# which the hardened block's views do not have.
+foreach name $blackboxes {
+  setparam -unset w t:$name
+}
+
 # generic synthesis
 synth -top $top -flatten -noabc
 opt -purge

@@ -46,10 +46,9 @@ if {$slice_timed} {
 source flow/fanout.tcl
 buffer_tree scan_en
 
-# repair with a fanout limit, as in the slice
+# repair slew, capacitance and wire length
 puts "place: repair design"
 estimate_parasitics -placement
-set_max_fanout $max_fanout [current_design]
 repair_design
 puts "place: repair timing"
 repair_timing -setup -max_passes 10

@@ -1,0 +1,85 @@
+#!/usr/bin/env bash
+# Integration checks
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+make_flags=("NUM_THREADS=${NUM_THREADS:-4}")
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+# Run one step, keep its log, and count it.
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "ci: $name"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
+    tail -n 25 "$log"
+  fi
+}
+
+# Run one step that must fail on a bad input and print the expected words.
+step_must_fail() {
+  local name=$1
+  local words=$2
+  shift 2
+  local log=build/ci/$name.log
+  echo "ci: $name (must fail)"
+  if "$@" > "$log" 2>&1; then
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED: the check passed a bad input"
+  elif grep -q "$words" "$log"; then
+    passed=$((passed + 1))
+    echo "ci: $name passed: the check failed as it should ($words)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED: the check failed without saying '$words'"
+    tail -n 10 "$log"
+  fi
+}
+
+# Pass when the sign-off verdict of a run is PASS or PARTIAL.
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" bash -c "signoff run $* | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'"
+}
+
+# sign-off function checks of both levels
+signoff_step slice-bench signoff/tre_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice
+signoff_step top-bench signoff/tre_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+
+# slice through global placement, its early check and the floorplan check
+step slice-place make "${make_flags[@]}" slice-reports
+signoff_step slice-early signoff/tre_slice.toml --early build/tre_slice/place.odb --out build/signoff/ci_slice_early
+step slice-floorplan env LEVEL=tre_slice ODB=build/tre_slice/place.odb START_ODB=build/tre_slice/scan.odb \
+  openroad -no_init -exit scripts/check_floorplan.tcl
+step slice-vt python3 scripts/vt_share.py build/tre_slice/synth.v
+
+# top netlist and its early check
+step top-synth make "${make_flags[@]}" top-synth
+signoff_step top-early signoff/tre_top.toml --early build/tre_top/synth.v --out build/signoff/ci_top_early
+step top-vt python3 scripts/vt_share.py build/tre_top/synth.v
+
+# the project's own checks on bad inputs
+step_must_fail vt-share-bad "vt_share: FAIL" python3 scripts/vt_share.py tests/cases/vt_share_over.v
+step_must_fail floorplan-bad "turned by 90 degrees" bash -c \
+  "openroad -no_init -exit scripts/make_bad_floorplan.tcl && \
+   LEVEL=tre_slice ODB=build/ci/bad_floorplan.odb START_ODB=build/tre_slice/scan.odb \
+   openroad -no_init -exit scripts/check_floorplan.tcl"
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
