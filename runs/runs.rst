@@ -1,0 +1,91 @@
+Runs
+====
+
+Each run is recorded in its own file where it decided something. Times are
+at SS (0.63 V, 100 C) in functional mode, with placement parasitics and
+ideal clocks unless the record says otherwise. Areas are standard-cell area
+without taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cell area
+     - record
+   * - slice-p1
+     - slice
+     - placement, two scan chains
+     - +3.0 ps
+     - 0
+     - -7.1 ps
+     - 22 (trial route)
+     - not routed
+     - 3,870 um2
+     - slice-p2.rst
+   * - slice-p2
+     - slice
+     - placement
+     - +2.6 ps
+     - 0
+     - -7.0 ps
+     - not routed
+     - not routed
+     - 3,806 um2
+     - slice-p2.rst
+   * - top-s1
+     - top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 7,501 um2
+     - top-s1.rst
+   * - top-p1
+     - top
+     - placement on a stand-in slice abstract
+     - not kept
+     -
+     -
+     -
+     -
+     -
+     - top-p2.rst
+   * - top-p2
+     - top
+     - placement
+     - +109.0 ps
+     - 0
+     - -10.5 ps
+     - not routed
+     - not routed
+     - 8,952 um2
+     - top-p2.rst
+   * - bench-m1
+     - top
+     - mutants, 25 of 30 and 13 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench-m2.rst
+   * - bench-m2
+     - top
+     - mutants, 27 of 30 and 19 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench-m2.rst

@@ -12,6 +12,9 @@ session-update engine.
 
 ![Placed top level: eight slices around the spine](doc/images/top_place.png)
 
+The placed top of run top-p2, 416.7 x 394.5 um, drawn by
+`scripts/layout_picture.py` from the database (a generated picture).
+
 The design is **not signed off**. It is placed at both levels; clock trees,
 routing and the full sign-off runs are the next work.
 
@@ -25,13 +28,13 @@ are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.0 ns, WNS >= 0 | slice WNS +2.6 ps, TNS 0 (placed) | slice-p2 |
-| | | top WNS see run record (placed) | top-p2 |
+| | | top WNS +109.0 ps, TNS 0 (placed, slice paths not timed) | top-p2 |
 | hold at FF and SS | >= 0 with 8 ps uncertainty | not measured: no clock tree yet | |
 | fabric clock | 2.5 ns | constrained; top placed | top-p2 |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the constraints; early check passes | ci |
 | port budgets | ingress 450 ps in, egress 500 ps out, AHB-Lite 1.0 ns | in the constraints; early check passes | ci |
 | slice starting utilization | 52% | 52.0% | slice-p2 |
-| channels between slices | at most 12 um | 6.0 um | top-p2 |
+| channels between slices | at most 12 um | 6.05 um | top-p2 |
 | SLVT share at each level | at most 32% | slice 1.3%, top 8.7% (synthesis) | slice-p2, top-s1 |
 | static IR drop per rail | at most 3% (top 2.0%, slice 1.0%) | not measured | |
 | headers per 1,000 cycles | at least 500 | 500 | bench workload |
