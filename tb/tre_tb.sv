@@ -1824,6 +1824,18 @@ module tre_tb;
     streams_running--;
   endtask
 
+  // keys in turn
+  task automatic send_cycle(logic [31:0] keys [$], int count);
+    streams_running++;
+    for (int i = 0; i < count; i++) begin
+      while (ingress_queue.size() > 8) begin
+        @(posedge core_clk);
+      end
+      send_key(keys[i % keys.size()]);
+    end
+    streams_running--;
+  endtask
+
   // every slice in turn
   task automatic send_rotation(int count, int sessions);
     streams_running++;
@@ -2277,6 +2289,123 @@ module tre_tb;
     if (session_of(first_key).epoch != epoch + 8'd4) begin
       fail($sformatf("bench: epoch %0d in the model after the relocations", session_of(first_key).epoch));
     end
+
+    // other commands around relocations
+    check_command_mix();
+  endtask
+
+  // compare model results of the last commands
+  function automatic void expect_results(int first_outcome, logic [2:0] results [$], string what);
+    if (outcomes.size() != first_outcome + results.size()) begin
+      fail($sformatf("bench: %s left %0d outcomes in the model, not %0d", what, outcomes.size() - first_outcome,
+                     results.size()));
+      return;
+    end
+    foreach (results[i]) begin
+      if (outcomes[first_outcome + i].result != results[i]) begin
+        fail($sformatf("bench: %s, command %0d gives result %0d in the model, not %0d", what, i,
+                       outcomes[first_outcome + i].result, results[i]));
+      end
+    end
+  endfunction
+
+  // Each command is pushed right behind the last on slice 0, under headers of the sessions it touches, so the
+  // table update runs them back to back.
+  task automatic check_command_mix();
+    logic [31:0] relocated;
+    logic [31:0] removed;
+    logic [31:0] mover;
+    logic [31:0] moved;
+    logic [31:0] added [2];
+    logic [31:0] mix [$];
+    logic [2:0] results [$];
+    outcome_t preview;
+    int first_outcome;
+
+    // keys of slice 0
+    relocated = slice_keys[0][0];
+    removed = slice_keys[0][1];
+    added[0] = fresh_key(0);
+    added[1] = fresh_key(0);
+
+    // a candidate set whose install moves a session
+    mover = fresh_key(0);
+    fill_candidates(0, mover, 4'b0000);
+    commands_done();
+    wait_deadlines();
+    preview = install(0, mover, 32'd0, 6'd0, 6'd0, 1'b0);
+    moved = preview.moved_key;
+    if (preview.result != RESULT_OK_MOVED) begin
+      fail($sformatf("bench: candidate set of %h gives result %0d, not OK_MOVED", mover, preview.result));
+    end
+    note($sformatf("slice 0: relocations of %h among installs, a move of %h and deletes", relocated, moved));
+
+    // relocations between installs, a move and deletes
+    mix = '{relocated, removed, moved, relocated};
+    fork
+      send_cycle(mix, 240);
+    join_none
+    wait_cycles(30);
+    first_outcome = outcomes.size();
+    queue_relocate(relocated, random32(), random_template(), 6'(random32()));
+    queue_install(added[0], random32(), random_template(), 6'(random32()));
+    queue_relocate(relocated, random32(), random_template(), 6'(random32()));
+    queue_install(mover, random32(), random_template(), 6'(random32()));
+    queue_relocate(relocated, random32(), random_template(), 6'(random32()));
+    queue_delete(removed);
+    queue_relocate(relocated, random32(), random_template(), 6'(random32()));
+    queue_install(added[1], random32(), random_template(), 6'(random32()));
+    queue_delete(added[0]);
+    queue_relocate(relocated, random32(), random_template(), 6'(random32()));
+    ahb_drain();
+    results = '{RESULT_OK, RESULT_OK, RESULT_OK, RESULT_OK_MOVED, RESULT_OK, RESULT_OK, RESULT_OK, RESULT_OK,
+                RESULT_OK, RESULT_OK};
+    expect_results(first_outcome, results, "the command mix");
+    drain_headers();
+    commands_done();
+    wait_deadlines();
+
+    // sessions after the mix
+    mix = '{relocated, removed, mover, moved, added[0], added[1]};
+    for (int i = 0; i < 12; i++) begin
+      send_key(mix[i % mix.size()]);
+    end
+    drain_headers();
+    note($sformatf("slice 0: epoch of %h at %0d after the mix", relocated, session_of(relocated).epoch));
+
+    // delete with commands queued behind it
+    mix = '{mover, relocated};
+    fork
+      send_cycle(mix, 120);
+    join_none
+    wait_cycles(20);
+    first_outcome = outcomes.size();
+    queue_delete(mover);
+    queue_relocate(mover, random32(), random_template(), 6'(random32()));
+    queue_install(mover, random32(), random_template(), 6'(random32()));
+    ahb_drain();
+    commands_done();
+
+    // one command at a time, counts after each
+    queue_delete(relocated);
+    commands_done();
+    queue_install(relocated, random32(), random_template(), 6'(random32()));
+    commands_done();
+    queue_delete(added[1]);
+    commands_done();
+    results = '{RESULT_OK, RESULT_NOT_FOUND, RESULT_OK, RESULT_OK, RESULT_OK, RESULT_OK};
+    expect_results(first_outcome, results, "the deletes");
+    drain_headers();
+    wait_deadlines();
+
+    // reinstalled sessions start again at zero
+    for (int i = 0; i < 3; i++) begin
+      send_key(mover);
+      send_key(relocated);
+      send_key(added[1]);
+    end
+    drain_headers();
+    note("slice 0: deleted sessions miss, reinstalled ones start at sequence and epoch zero");
   endtask
 
   // displacement under full traffic
@@ -2328,6 +2457,7 @@ module tre_tb;
       logic [31:0] key;
       logic [31:0] moved;
       logic [31:0] follower;
+      logic [31:0] mix [$];
       int target;
       for (int occupant = 0; occupant < WAYS; occupant++) begin
         int others [$];
@@ -2345,9 +2475,11 @@ module tre_tb;
         commands_done();
         wait_deadlines();
 
-        // move under a stream of the moved session
+        // Two other sessions share the stream, so that lookups of other places fall between the move and its
+        // record copy.
+        mix = '{moved, slice_keys[s][0], slice_keys[s][1]};
         fork
-          send_stream(moved, moved, 40);
+          send_cycle(mix, 60);
         join_none
         wait_cycles(20 + 5 * occupant);
         queue_install(key, random32(), random_template(), 6'(random32()));
@@ -3063,6 +3195,44 @@ module tre_tb;
       queue_source({random32(), random32(), random32(), random32()}, random32());
       ahb_drain();
       wait_cycles(60 + random_below(40));
+    end
+
+    // templates across the index range
+    feeding = 1'b0;
+    drain_headers();
+    check_template_indexes();
+  endtask
+
+  // Every index bit is set in some of these templates and clear in others, and each holds its own random
+  // content, so a header that reads the template at a wrong index cannot match the model.
+  task automatic check_template_indexes();
+    int indexes [8] = '{8, 16, 32, 63, 42, 21, 12, 51};
+
+    // write the templates
+    foreach (indexes[i]) begin
+      queue_template(indexes[i], make_template(i % 2 == 1));
+    end
+    ahb_drain();
+
+    // move the sessions onto them, half at a time
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        foreach (slice_keys[s][j]) begin
+          queue_relocate(slice_keys[s][j], random32(), indexes[(4 * round + j + s) % 8], 6'(random32()));
+        end
+      end
+      commands_done();
+      wait_deadlines();
+
+      // two headers per session
+      for (int s = 0; s < SLICES; s++) begin
+        foreach (slice_keys[s][j]) begin
+          send_key(slice_keys[s][j]);
+          send_key(slice_keys[s][j]);
+        end
+      end
+      drain_headers();
+      note($sformatf("round %0d: every session relayed on a template of the spread set", round));
     end
   endtask
 
