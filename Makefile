@@ -33,6 +33,9 @@ help:
 	@echo "make slice-abstract   floorplan abstract of the slice for the top"
 	@echo "make slice-early      signoff --early on the placed slice"
 	@echo "make top-synth        netlist of the top with the slice as a black box"
+	@echo "make xcheck           four-state reset check of the RTL (Icarus)"
+	@echo "make slice-scan-sim   scan shift through every chain of the placed slice"
+	@echo "make top-scan-sim     the same for the placed top with the slice netlist"
 	@echo "make ci               sign-off bench, slice through placement, early checks"
 	@echo "NUM_THREADS=$(NUM_THREADS)"
 
@@ -131,3 +134,73 @@ top-synth: $(TOP)/synth.v
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# four-state reset check of the top's RTL
+IVERILOG ?= iverilog
+VVP ?= vvp
+XCHECK := $(BUILD)/xcheck
+XCHECK_BENCH := $(wildcard tb/macros/*.v) tests/xcheck/tre_xcheck_tb.sv
+
+# compile and run the bench: name, RTL files
+define xcheck_run
+	@mkdir -p $(XCHECK)
+	@echo "xcheck: $(1), $(words $(2)) RTL files"
+	$(IVERILOG) -g2012 -s tre_xcheck_tb -o $(XCHECK)/$(1).vvp $(2) $(XCHECK_BENCH) > $(XCHECK)/$(1)_compile.log 2>&1 \
+	  || { grep -v -e 'sorry: constant selects' -e 'cannot be synthesized' $(XCHECK)/$(1)_compile.log; exit 1; }
+	$(TIME) $(VVP) -n $(XCHECK)/$(1).vvp 2>&1 | tee $(XCHECK)/$(1).log | grep '^xcheck'
+	grep -q '^xcheck: PASS' $(XCHECK)/$(1).log
+endef
+
+# The bad run swaps in a reset synchronizer that ignores its pin, and
+# must end with "xcheck: FAIL".
+.PHONY: xcheck xcheck-bad
+xcheck:
+	$(call xcheck_run,good,$(TOP_RTL))
+xcheck-bad:
+	$(call xcheck_run,bad,$(filter-out rtl/tre_reset_sync.sv,$(TOP_RTL)) tests/xcheck/bad/tre_reset_sync.sv)
+
+# scan shift simulation of placed netlists
+VERILATOR ?= verilator
+SCAN_SIM := $(BUILD)/scan_sim
+VERILATOR_FLAGS := --binary --timing -j $(NUM_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD
+
+$(SCAN_SIM)/cells.v: scripts/scan_cell_models.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	DESIGN=tre_slice BUILD_DIR=$(SCAN_SIM) CELL_MODELS=$@ $(YOSYS) -q -c scripts/scan_cell_models.tcl
+
+$(SCAN_SIM)/%/place.v: $(BUILD)/%/place.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	DESIGN=$* BUILD_DIR=$(BUILD)/$* NETLIST=$@ $(OPENROAD) -no_init -exit scripts/write_netlist.tcl 2>&1 | tee $(@D)/netlist.log | $(PROGRESS)
+
+$(SCAN_SIM)/tre_slice_bad/place.v: $(SCAN_SIM)/tre_slice/place.v scripts/break_scan_chain.py
+	@mkdir -p $(@D)
+	python3 scripts/break_scan_chain.py $< $@
+
+# trace, compile and run: folder, module, further netlists, defines
+define scan_sim_level
+$(SCAN_SIM)/$(1)/chains.txt: $(SCAN_SIM)/$(1)/place.v $(3) scripts/scan_chains.py
+	python3 scripts/scan_chains.py $(2) $(SCAN_SIM)/$(1)/place.v $(3) --chains $$@ --models $(SCAN_SIM)/$(1)/models.v
+
+$(SCAN_SIM)/$(1)/obj/scan_sim: $(SCAN_SIM)/$(1)/chains.txt $(SCAN_SIM)/cells.v scripts/scan_shift_tb.sv $(wildcard tb/macros/*.v)
+	@echo "scan_sim: compile $(1)"
+	$$(TIME) $(VERILATOR) $(VERILATOR_FLAGS) $(4) --top-module scan_shift_tb -GCHAINS=$$$$(wc -l < $$<) \
+	  --Mdir $(SCAN_SIM)/$(1)/obj -o scan_sim $(SCAN_SIM)/cells.v $(SCAN_SIM)/$(1)/models.v $(wildcard tb/macros/*.v) \
+	  $(SCAN_SIM)/$(1)/place.v $(3) scripts/scan_shift_tb.sv > $(SCAN_SIM)/$(1)/verilator.log 2>&1 \
+	  || { tail -n 30 $(SCAN_SIM)/$(1)/verilator.log; exit 1; }
+
+.PHONY: $(1)-scan-sim
+$(1)-scan-sim: $(SCAN_SIM)/$(1)/obj/scan_sim
+	$$< +chains=$(SCAN_SIM)/$(1)/chains.txt 2>&1 | tee $(SCAN_SIM)/$(1)/scan_sim.log | grep '^scan_sim'
+	grep -q '^scan_sim: PASS' $(SCAN_SIM)/$(1)/scan_sim.log
+endef
+
+# The bad run ties one flop's scan enable low in a copy of the slice, and
+# must end with "scan_sim: FAIL".
+$(eval $(call scan_sim_level,tre_slice,tre_slice))
+$(eval $(call scan_sim_level,tre_slice_bad,tre_slice))
+$(eval $(call scan_sim_level,tre_top,tre_top,$(SCAN_SIM)/tre_slice/place.v,-DSCAN_TOP))
+
+.PHONY: slice-scan-sim slice-scan-sim-bad top-scan-sim
+slice-scan-sim: tre_slice-scan-sim
+slice-scan-sim-bad: tre_slice_bad-scan-sim
+top-scan-sim: tre_top-scan-sim

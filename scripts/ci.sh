@@ -73,12 +73,19 @@ step top-synth make "${make_flags[@]}" top-synth
 signoff_step top-early signoff/tre_top.toml --early build/tre_top/synth.v --out build/signoff/ci_top_early
 step top-vt python3 scripts/vt_share.py build/tre_top/synth.v
 
+# four-state reset check and scan shift through every slice chain
+step xcheck make "${make_flags[@]}" xcheck
+step slice-scan-sim make "${make_flags[@]}" slice-scan-sim
+
 # the project's own checks on bad inputs
 step_must_fail vt-share-bad "vt_share: FAIL" python3 scripts/vt_share.py tests/cases/vt_share_over.v
 step_must_fail floorplan-bad "turned by 90 degrees" bash -c \
   "openroad -no_init -exit scripts/make_bad_floorplan.tcl && \
    LEVEL=tre_slice ODB=build/ci/bad_floorplan.odb START_ODB=build/tre_slice/scan.odb \
    openroad -no_init -exit scripts/check_floorplan.tcl"
+
+step_must_fail xcheck-bad "xcheck: FAIL" make "${make_flags[@]}" xcheck-bad
+step_must_fail scan-sim-bad "scan_sim: FAIL" make "${make_flags[@]}" slice-scan-sim-bad
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
