@@ -15,6 +15,25 @@ sdc = ["constraints/tre_top.sdc"]
 name = "shift"
 sdc = ["constraints/tre_top.sdc"]
 
+# scan ports: shift timing only, a third of the shift period each way
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+# stream and AHB-Lite budgets kept in shift mode too
+[[timing.port]]
+name = ["ing_*", "egr_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
 [[macro]]
 name = "tre_slice"
 lef = "build/tre_slice/views/tre_slice.lef"
