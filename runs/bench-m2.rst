@@ -45,7 +45,17 @@ reaches the output), and a write to the update engine's second in-flight
 record that the next send always overwrites. None was proved.
 
 The slice configuration draws its own mutants from the slice's modules. In
-CI it caught 26 of 30 (the bar) and 17 of 20. Its survivors are a template
-address bit that headers never set, the delete's finish condition, two
-commit-path enables, an occupant probe enable and a reserved write-mask
-bit.
+CI it first caught 26 of 30 (the bar) and 17 of 20. Its survivors were a
+template address bit that headers never set, the delete's finish condition,
+two commit-path enables, an occupant probe enable and a reserved write-mask
+bit. The bench then relocated sessions onto templates across the whole index
+range, mixed relocations with installs, moves and deletes on one slice, and
+interleaved other sessions' lookups with each move (run bench-m3): 27 of 30
+and 18 of 20, with the top's draw unchanged at 27 of 30 and 19 of 20.
+
+Four of the slice's survivors are believed unobservable at the top's ports,
+by reading the RTL, and none was proved: an epoch flag register enable
+whose value is only read when it cannot differ, an occupant counter that
+the next displacement reloads, a delete that finishes a few cycles later
+within the 64-cycle allowance, and a stored OK that should be OK_MOVED,
+which the top counts alike.

@@ -89,3 +89,13 @@ without taps and macros.
      -
      -
      - bench-m2.rst
+   * - bench-m3
+     - slice
+     - mutants, 27 of 30 and 18 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench-m2.rst

@@ -52,8 +52,9 @@ are estimates.
   scan flop has only an inverted output.
 - No clock tree, routing, GDS, hand-off views or full sign-off run yet; hold,
   IR drop, DRC and LVS are not measured.
-- Mutants: the sign-off draws catch 27 of 30 and 19 of 20 (top) and 26 of 30
-  and 17 of 20 (slice). Survivors are listed in the run records.
+- Mutants: the sign-off draws catch 27 of 30 and 19 of 20 (top) and 27 of 30
+  and 18 of 20 (slice), above the bars of 26 and 14. Survivors are listed in
+  the run records; those believed unobservable were not proved so.
 - `signoff/pending` lists every known miss with its figure.
 
 ## Running
