@@ -398,7 +398,7 @@ by one commit token, so a header never sees half of an address.
 Floorplan
 ---------
 
-The top is near square, about 395 x 388 um. The slices stand in two rows of
+The top is near square, 416.7 x 394.5 um. The slices stand in two rows of
 four, north and south of a horizontal spine 40 um tall that runs from the
 ingress pins on the west edge to an east strip 28 um wide. Data flows west
 to east along the spine. The upper row is placed R0 and the lower row MX,
@@ -416,21 +416,28 @@ ends about 5 um west of the keep-out.
    * - dimension
      - derivation
      - value
-   * - top width
-     - 4 slices of 86 um, 3 channels of 6 um, east strip 28 um, margins
-     - about 395 um
-   * - top height
-     - 2 slices of 172 um, spine 40 um, margins
-     - about 388 um
-   * - slice height
-     - two 84 um SRAMs stacked, rows and halo
-     - about 172 um
-   * - slice width
-     - core area / height
-     - about 86 um
    * - slice core area
-     - 8,298 um2 of macros + standard-cell area after the scan swap / 0.52
-     - from the netlist
+     - 8,298 um2 of macros + 3,619 um2 of cells after the scan swap / 0.52
+     - 15,259 um2
+   * - slice core height
+     - two 84 um SRAMs stacked, on the M4 track grid
+     - 170.64 um
+   * - slice core width
+     - core area / height
+     - 89.42 um
+   * - slice die
+     - core and a 1.08 um margin
+     - 91.58 x 174.96 um
+   * - top width
+     - 4 slices, 3 channels of 6.05 um, east strip 28 um, edge clearance
+     - 416.66 um
+   * - top height
+     - 2 slices, spine 40 um, edge clearance
+     - 394.47 um
+
+The values are those of runs slice-p2 and top-p2. The plan's first estimate
+was 86 x 172 um for a slice and 395 x 388 um for the top; the slice's cell
+area came out larger, so the top is wider.
 
 The slice starts at 52% utilization, counted on the netlist after the scan
 swap (SDFHx1 is 0.365 um2 against 0.292 for DFFHQNx1). Hold buffers at the

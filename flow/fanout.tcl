@@ -39,9 +39,11 @@ proc buffer_tree {net_name} {
     foreach group [split_loads $loads] {
       set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
-      set name "${net_name}_tree_${level}_[incr buffers]"
-      set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block $name]
+      # Instance and net names differ, since a netlist reader rejects a
+      # cell that shares its name with a wire.
+      incr buffers
+      set buffer [odb::dbInst_create $block $master "${net_name}_buffer_${level}_$buffers"]
+      set output [odb::dbNet_create $block "${net_name}_tree_${level}_$buffers"]
       [$buffer findITerm Y] connect $output
       foreach load $group {
         [lindex $load 0] disconnect
