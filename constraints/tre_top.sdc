@@ -109,10 +109,12 @@ set_output_delay {*}$fab_outside -min 0 [get_ports scan_out[$fabric_chain]]
 
 # resets
 set reset_pins [get_ports {core_rst_n fab_rst_n}]
-# Give each reset pin a zero delay against its own clock, so that every
-# input has one. The bound below is what holds them.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$fab_outside 0 [get_ports fab_rst_n]
+# Give each reset pin a zero delay against its own clock edge, so that every
+# input has one. It counts from the clock edge and not from the mean clock
+# arrival, because the 1.0 ns bound below ignores clock latency and would
+# otherwise be charged the tree's insertion delay once more.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock fab_clk 0 [get_ports fab_rst_n]
 # Bound each reset pin to 1.0 ns. It is asserted asynchronously, reaches the
 # synchronizers of both domains and, in scan mode, every register.
 set_max_delay 1000 -ignore_clock_latency -from $reset_pins

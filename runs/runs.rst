@@ -99,3 +99,23 @@ without taps and macros.
      -
      -
      - bench-m2.rst
+   * - top-c1
+     - top
+     - clock tree, setup and hold repair
+     - -44.3 ps
+     - -630 ps
+     - -5.2 ps (FF)
+     -
+     -
+     -
+     - top-g1.rst
+   * - top-g1
+     - top
+     - global route
+     - -55.0 ps
+     -
+     - -18.8 ps (FF)
+     - 0
+     - not routed
+     -
+     - top-g1.rst
