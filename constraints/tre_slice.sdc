@@ -37,8 +37,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_* */fakeram7_
 # set port drive and load
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 $outputs
+
+# Timing views are written without the driving cell, since
+# write_timing_model would count it into every arc.
+if {![info exists skip_driving_cell] || !$skip_driving_cell} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Both ends of every link are registered. The outside of each 1 ns link
 # path, the spine register and wire, is given 550 ps, and the slice keeps

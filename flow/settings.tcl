@@ -86,7 +86,46 @@ set tree_leaf_buffer BUFx4f_ASAP7_75t_[lindex $vt_flavours 0]
 set tree_trunk_buffer BUFx12f_ASAP7_75t_[lindex $vt_flavours 0]
 set tree_fanout 24
 
+# Clock tree on the first flavour. Clock wires are estimated as M5, which
+# has about a third of the resistance of the platform's clock estimate.
+set clock_flavour [lindex $vt_flavours 0]
+set clock_buffers [list BUFx4_ASAP7_75t_$clock_flavour BUFx8_ASAP7_75t_$clock_flavour BUFx12_ASAP7_75t_$clock_flavour]
+set clock_root_buffer BUFx12_ASAP7_75t_$clock_flavour
+set clock_wire_layer M5
+set clock_min_route_layer M4
+
+# Gated trees are balanced to the mean register latency at SS, where a
+# tree buffer takes about 20 ps; roots closer than this stay as built.
+set balance_threshold 10
+
+# Timing repair after the tree, in ps. The hold margin is kept at the
+# slice ports for the difference between flat and hierarchical timing.
+set setup_margin 10
+set hold_margin 5
+set hold_buffer_percent 30
+set hold_cells HB*xp67_ASAP7_75t_*
+set hold_displacement {1000 150}
+set flop_padding 3
+
 # routing
 set min_route_layer M2
 set max_route_layer M6
 set layer_adjustment 0.25
+
+# fill, every flavour
+set fill_cells {}
+foreach vt $vt_flavours {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
+set extraction_rules $kit_dir/rcx_patterns.rules
+
+# Stream-out. The platform has no layout of the SRAMs, which stay empty
+# cells.
+set klayout_tech $kit_dir/KLayout/asap7.lyt
+set cell_gds {}
+foreach vt $vt_flavours {
+  lappend cell_gds [lindex [glob $kit_dir/gds/asap7sc7p5t_28_${vt}_*.gds] 0]
+}
+set empty_cells {fakeram* fakeregfile*}

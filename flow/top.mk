@@ -23,3 +23,11 @@ top-place: $(TOP)/place.odb
 top-early: $(TOP)/synth.v
 	@if [ ! -f signoff/tre_top.toml ]; then echo "top-early: signoff/tre_top.toml does not exist"; exit 1; fi
 	$(SIGNOFF) run signoff/tre_top.toml --early $(TOP)/synth.v
+
+# clock tree and global route
+$(eval $(call openroad_stage,tre_top,cts,flow/top/cts.tcl,$(TOP_FLOW) constraints/tre_top.sdc $(wildcard $(TOP_SLICE_LIB) $(TOP_SLICE_LIB:_ss.lib=_ff.lib)) $(TOP)/place.odb))
+$(eval $(call openroad_stage,tre_top,grt,flow/top/route.tcl,$(TOP_FLOW) constraints/tre_top.sdc $(wildcard $(TOP_SLICE_LIB) $(TOP_SLICE_LIB:_ss.lib=_ff.lib)) $(TOP)/cts.odb))
+
+.PHONY: top-cts top-grt
+top-cts: $(TOP)/cts.odb
+top-grt: $(TOP)/grt.odb

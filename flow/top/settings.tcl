@@ -48,3 +48,16 @@ set top_place_density 0.55
 
 # routing
 set top_route_layer M7
+
+# clock tree
+# The slice's internal core_clk insertion delay at SS, in ps, is added to
+# its pin's arrival to compare its registers with the spine's. It stays 0
+# until the routed slice's timing views give it; with the views read, an
+# offset above the limit stops the stage.
+set slice_clock_latency 0
+set slice_lib_ff [string map {_ss.lib _ff.lib} $slice_lib]
+set slice_offset_limit 20
+
+# global route
+set top_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set grt_congestion_iterations 50
