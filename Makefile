@@ -31,6 +31,7 @@ all: slice-reports slice-abstract
 help:
 	@echo "make slice-synth|slice-floorplan|slice-tap|slice-pdn|slice-scan|slice-place|slice-reports"
 	@echo "make slice-abstract   floorplan abstract of the slice for the top"
+	@echo "make slice-cts        clock tree of the slice, setup and hold repair"
 	@echo "make slice-early      signoff --early on the placed slice"
 	@echo "make top-synth        netlist of the top with the slice as a black box"
 	@echo "make xcheck           four-state reset check of the RTL (Icarus)"
@@ -87,6 +88,9 @@ $(SLICE)/reports/place.txt: $(SLICE)/reports.sha
 	done
 	grep -h '^reports: ' $(SLICE)/logs/reports_func.log $(SLICE)/logs/reports_shift.log > $@
 
+# slice clock tree
+$(eval $(call openroad_stage,tre_slice,cts,flow/cts.tcl,constraints/tre_slice.sdc $(SLICE)/place.odb))
+
 # slice abstract for the top
 $(SLICE)/abstract.sha: flow/abstract.tcl $(FLOW) $(SLICE)/pdn.odb FORCE
 	$(stamp)
@@ -95,7 +99,7 @@ $(SLICE)/abstract/tre_slice.lef: $(SLICE)/abstract.sha
 	@echo "tre_slice: abstract"
 	DESIGN=tre_slice BUILD_DIR=$(SLICE) $(OPENROAD) -no_init -exit flow/abstract.tcl 2>&1 | tee $(SLICE)/logs/abstract.log | $(PROGRESS)
 
-.PHONY: slice-synth slice-floorplan slice-tap slice-pdn slice-scan slice-place slice-reports slice-abstract slice-early clean-slice
+.PHONY: slice-synth slice-floorplan slice-tap slice-pdn slice-scan slice-place slice-reports slice-abstract slice-cts slice-early clean-slice
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-tap: $(SLICE)/tap.odb
@@ -104,6 +108,7 @@ slice-scan: $(SLICE)/scan.odb
 slice-place: $(SLICE)/place.odb
 slice-reports: $(SLICE)/reports/place.txt
 slice-abstract: $(SLICE)/abstract/tre_slice.lef
+slice-cts: $(SLICE)/cts.odb
 
 # constraints and taps of the placed slice
 SLICE_SIGNOFF ?= signoff/tre_slice.toml

@@ -119,3 +119,13 @@ without taps and macros.
      - not routed
      -
      - top-g1.rst
+   * - slice-c1
+     - slice
+     - clock tree, setup and hold repair
+     - -2.1 ps
+     - -2.1 ps
+     - +6.4 ps (SS), -1.4 ps (FF)
+     -
+     -
+     - 4,373 um2
+     - slice-c1.rst

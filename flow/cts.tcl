@@ -1,0 +1,430 @@
+# Clock tree
+
+set stage_name cts
+source flow/common.tcl
+
+# read kit views at SS and FF
+read_lef $tech_lef
+foreach path [concat $cell_lefs $macro_lefs] {
+  read_lef $path
+}
+define_corners ss ff
+foreach corner {ss ff} {
+  foreach path [concat [kit_liberty [string toupper $corner] $vt_flavours] $macro_libs] {
+    read_liberty -corner $corner $path
+  }
+}
+read_db $build_dir/place.odb
+puts "cts: read $build_dir/place.odb at SS and FF"
+read_constraints func
+set block [ord::get_db_block]
+
+# set wire models and layers
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_route_layer-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $layer_adjustment
+set_dont_use $dont_use
+
+# Put the clock gates on the tree's flavour. An RVT gate slows at SS
+# against the LVT tree buffers, so that gated registers balanced at one
+# corner came apart at the other.
+foreach inst [$block getInsts] {
+  if {[regexp {^(ICG.*_ASAP7_75t_)[A-Z]+$} [[$inst getMaster] getName] -> stem]} {
+    $inst swapMaster [[ord::get_db] findMaster $stem$clock_flavour]
+  }
+}
+
+# Spread the placement again with every scan flop padded by a few sites,
+# and free the sites for the hold buffers of scan and port paths. The
+# foot of the centre column came out of placement at 95% with three
+# quarters flops, and the buffers could not be legalized there.
+set_placement_padding -masters {SDFH*} -right $flop_padding
+global_placement -skip_initial_place -density $place_density -routability_driven -timing_driven
+detailed_placement
+set_placement_padding -masters {SDFH*} -right 0
+report_slack "after spreading"
+
+# repair the spread placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_passes 10
+detailed_placement
+report_slack "before the tree"
+
+# Take the SRAM clock pins off the clock net. The tree builder would give
+# them a macro tree of their own, clocked well before the registers; they
+# join the register tree once it is built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+      dict lappend macro_clock_pins $inst $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: clock pins of [dict size $macro_clock_pins] SRAMs taken off the tree"
+
+# build tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# find the driver of a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# find the clock gate, or the port, above a tree net
+proc tree_root {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return port
+}
+
+# mean register latency under each root, over SS and FF, in ps
+proc root_latencies {} {
+  set times {}
+  foreach {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    set root [tree_root [[sta::sta_to_db_pin $pin] getNet]]
+    dict lappend times $root [sta::time_sta_ui [expr {([dict get $corners ss] + [dict get $corners ff]) / 2}]]
+  }
+  set means {}
+  set all {}
+  dict for {root values} $times {
+    dict set means $root [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    lappend all {*}$values
+  }
+  return [list $means [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]]
+}
+
+# put a tree buffer between a net and its loads
+proc add_tree_buffer {net name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::clock_buffers 1]] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  set driver [net_driver $net]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  lassign [[$driver getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# take a tree buffer out, its loads back on its input net
+proc remove_tree_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# Balance the gated trees and the ungated one against the mean register
+# latency over both corners. The tree builder left some gates' registers
+# 20 ps early and the ungated ones 15 ps late, and pairs between them
+# took hundreds of hold buffers. Early gates get a buffer behind them; a
+# late ungated tree loses a buffer of the delay chain at its root.
+lassign [root_latencies] means target
+set moves 0
+dict for {root mean} $means {
+  set error [expr {$mean - $target}]
+  if {$root eq "port"} {
+    foreach pin [dict keys [dict get [::clock_arrival::latencies] core_clk]] {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {[tree_root $net] eq "port"} {
+        break
+      }
+    }
+    set first ""
+    while {![llength [$net getBTerms]]} {
+      set inst [[net_driver $net] getInst]
+      if {[llength [[[$inst findITerm Y] getNet] getITerms]] == 2} {
+        set first $inst
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    if {$error <= $balance_threshold || $first eq ""} {
+      continue
+    }
+    set input [[$first findITerm A] getNet]
+    set name [$first getName]
+    remove_tree_buffer $first
+    estimate_parasitics -placement
+    lassign [root_latencies] after
+    if {abs([dict get $after $root] - $target) >= abs($error)} {
+      add_tree_buffer $input $name
+      estimate_parasitics -placement
+      continue
+    }
+    incr moves
+    puts [format "cts: ungated tree %.1f ps late, took out %s" $error $name]
+  } elseif {$error < -$balance_threshold && $root ne ""} {
+    set gate [$block findInst $root]
+    set net [[$gate findITerm GCLK] getNet]
+    set buffer [add_tree_buffer $net clkbuf_balance_[incr moves]]
+    estimate_parasitics -placement
+    lassign [root_latencies] after
+    if {abs([dict get $after $root] - $target) >= abs($error)} {
+      remove_tree_buffer $buffer
+      estimate_parasitics -placement
+      incr moves -1
+      continue
+    }
+    puts [format "cts: %s %.1f ps early, one buffer behind it" $root [expr {-$error}]]
+  }
+}
+lassign [root_latencies] means target
+puts [format "cts: %d balancing moves, register latency %.1f ps, roots from %.1f to %.1f ps" $moves $target \
+  [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+
+# find the ungated leaf buffers of registers
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [tree_root $net] ne "port"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set registers 1
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set registers 0
+    }
+  }
+  if {$registers} {
+    lassign [$driver getAvgXY] found x y
+    lappend leaves [list [$driver getInst] $x $y]
+  }
+}
+puts "cts: [llength $leaves] ungated leaf buffers"
+
+# Give each SRAM a leaf buffer of its own beside its clock pins, fed like
+# the nearest ungated leaf buffer. A clock pin of 25 fF hung on an existing
+# leaf net, up to 50 um from its driver, came 70 ps after that leaf's
+# registers.
+set macro_buffers {}
+dict for {macro iterms} $macro_clock_pins {
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf buffer x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  set name clkbuf_macro_[expr {[llength $macro_buffers] + 1}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 1]] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}] $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend macro_buffers $macro $buffer
+  puts [format "cts: %s clocked beside %s, %.1f um away" [$macro getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+estimate_parasitics -placement
+
+# worst setup and hold slack at an SRAM's data inputs, in ps
+set macro_inputs {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "direction == input"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+    dict lappend macro_inputs [$iterm getInst] $pin
+  }
+}
+proc input_slacks {macro} {
+  set setup 1e9
+  set hold 1e9
+  foreach pin [dict get $::macro_inputs $macro] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set setup [expr {min($setup, $slack)}]
+    }
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack]} {
+      set hold [expr {min($hold, $slack)}]
+    }
+  }
+  return [list $setup $hold]
+}
+
+# Move an SRAM's leaf buffer up the ungated tree while its inputs miss
+# hold and keep setup to spare. This clocks it earlier than its registers,
+# which its outputs, some 200 ps of setup ahead, can afford.
+foreach {macro buffer} $macro_buffers {
+  lassign [input_slacks $macro] setup hold
+  set levels 0
+  while {$hold < $hold_margin} {
+    set input [[$buffer findITerm A] getNet]
+    if {[llength [$input getBTerms]]} {
+      break
+    }
+    set parent [[[net_driver $input] getInst] findITerm A]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [$parent getNet]
+    estimate_parasitics -placement
+    lassign [input_slacks $macro] new_setup new_hold
+    if {$new_setup < $setup_margin || $new_hold <= $hold} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $input
+      estimate_parasitics -placement
+      break
+    }
+    lassign [list $new_setup $new_hold] setup hold
+    incr levels
+  }
+  puts [format "cts: %s up %d levels, inputs at setup %.1f ps, hold %.1f ps" [$macro getName] $levels $setup $hold]
+}
+
+# keep the tree out of timing repair
+set tree_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    set driver [net_driver $net]
+    if {$driver ne ""} {
+      [$driver getInst] setDoNotTouch 1
+      lappend tree_cells [$driver getInst]
+    }
+  }
+}
+
+# time against the built tree
+set ::clock_tree_built 1
+read_constraints func
+report_slack "after clock tree"
+
+# repair setup
+repair_timing -setup -setup_margin $setup_margin -max_passes 10
+report_slack "after setup repair"
+detailed_placement
+
+# Repair hold at both corners with the kit's delay cells, which hold more
+# delay in a site than buffers. Port paths need some 30 ps each, and their
+# buffers are legalized as far as the rows above the foot of the centre
+# column.
+unset_dont_use [get_lib_cells */$hold_cells]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells */$hold_cells]
+detailed_placement -max_displacement $hold_displacement
+report_slack "after hold repair"
+
+foreach inst $tree_cells {
+  $inst setDoNotTouch 0
+}
+
+# legalize
+optimize_mirroring
+check_placement
+global_connect
+check_supply
+check_constraints func
+report_slack "placed"
+
+write_db $build_dir/cts.odb
+puts "cts: wrote $build_dir/cts.odb"
+
+# Report both modes at both corners. Shift is read after func, which it
+# overrides entirely; its port reference register may differ by a few ps
+# from a session of its own.
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set summary {}
+foreach mode {func shift} {
+  read_constraints $mode
+  estimate_parasitics -placement
+  set prefix $report_dir/cts_$mode
+  report_checks -path_delay max -scenes ss -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $prefix.setup.rpt
+  report_checks -path_delay min -scenes ff -group_path_count 20 -format full_clock_expanded -digits 1 > $prefix.hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.drv.rpt
+  foreach scene {ss ff} {
+    set corner [sta::find_scene $scene]
+    lappend summary [format "reports: cts %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $mode [string toupper $scene] \
+      [sta::time_sta_ui [sta::worst_slack_scene $corner max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $corner min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner min]]]
+    puts [lindex $summary end]
+  }
+}
+
+# report register and SRAM clock arrival
+report_clock_latency -scenes ss > $report_dir/cts_clock.rpt
+report_clock_latency -scenes ff >> $report_dir/cts_clock.rpt
+set arrivals {}
+foreach {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+  set kind [expr {[[[sta::sta_to_db_pin $pin] getInst] isBlock] ? "SRAM" : "register"}]
+  dict for {corner time} $corners {
+    dict lappend arrivals "$kind [string toupper $corner]" [sta::time_sta_ui $time]
+  }
+}
+foreach key [lsort [dict keys $arrivals]] {
+  set times [dict get $arrivals $key]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  lappend summary [format "reports: cts %s arrival %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" $key $low $high \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [expr {$high - $low}]]
+  puts [lindex $summary end]
+}
+
+# count cells and measure utilization
+set counts {hold 0 clkbuf 0 delaybuf 0 other 0}
+set std_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set prefix ""
+  regexp {^([a-z]+)} [$inst getName] -> prefix
+  dict incr counts [expr {$prefix in {hold clkbuf delaybuf} ? $prefix : "other"}]
+  set std_area [expr {$std_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+lappend summary [format "reports: cts %d cells, %d clock buffers, %d hold buffers, cell area %.0f um2, %.1f%% of the rows" $cells \
+  [expr {[dict get $counts clkbuf] + [dict get $counts delaybuf]}] [dict get $counts hold] $std_area [expr {100.0 * $std_area / $row_area}]]
+puts [lindex $summary end]
+set handle [open $report_dir/cts.txt w]
+puts $handle [join $summary \n]
+close $handle
