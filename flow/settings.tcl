@@ -94,18 +94,23 @@ set clock_root_buffer BUFx12_ASAP7_75t_$clock_flavour
 set clock_wire_layer M5
 set clock_min_route_layer M4
 
-# Gated trees are balanced to the mean register latency at SS, where a
-# tree buffer takes about 20 ps; roots closer than this stay as built.
+# Gated trees are balanced to the mean register latency of SS and FF,
+# where a tree buffer takes about 20 ps; roots closer than this, in ps,
+# stay as built.
 set balance_threshold 10
+
+# Scan flops are padded by this many sites while the placement is spread
+# again, to leave room for hold buffers.
+set flop_padding 5
 
 # Timing repair after the tree, in ps. The hold margin is kept at the
 # slice ports for the difference between flat and hierarchical timing.
+# Hold buffers are the kit's delay cells, legalized up to 40 um away.
 set setup_margin 10
 set hold_margin 5
 set hold_buffer_percent 30
 set hold_cells HB*xp67_ASAP7_75t_*
-set hold_displacement {1000 150}
-set flop_padding 3
+set hold_displacement {40 40}
 
 # routing
 set min_route_layer M2
