@@ -15,10 +15,10 @@ session-update engine.
 The placed top of run top-p2, 416.7 x 394.5 um, drawn by
 `scripts/layout_picture.py` from the database (a generated picture).
 
-The design is **not signed off**. Both levels are placed; the top also has
-its clock trees and a global route without overflow. The slice's clock tree
-and routing, the GDS and views of both levels, and the full sign-off runs
-are the next work.
+The design is **not signed off**. Both levels are placed and have clock
+trees, and the top has a global route without overflow. Routing of the
+slice, the GDS and views of both levels, and the full sign-off runs are the
+next work.
 
 ## Targets
 
@@ -29,9 +29,9 @@ are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns, WNS >= 0 | slice WNS +2.6 ps, TNS 0 (placed) | slice-p2 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns, WNS >= 0 | slice WNS +2.6 ps, TNS 0 (placed); -2.1 ps after its clock tree | slice-p2, slice-c1 |
 | | | top WNS +109.0 ps, TNS 0 (placed, slice paths not timed) | top-p2 |
-| hold at FF and SS | >= 0 with 8 ps uncertainty | top -5.2 ps at FF after its clock tree, -18.8 ps on global routes; slice not measured | top-c1, top-g1 |
+| hold at FF and SS | >= 0 with 8 ps uncertainty | slice +6.4 ps at SS, -1.4 ps at FF after its clock tree; top -5.2 ps at FF after its clock tree, -18.8 ps on global routes | slice-c1, top-c1, top-g1 |
 | fabric clock | 2.5 ns | constrained; top placed | top-p2 |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the constraints; early check passes | ci |
 | port budgets | ingress 450 ps in, egress 500 ps out, AHB-Lite 1.0 ns | in the constraints; early check passes | ci |
@@ -52,7 +52,7 @@ are estimates.
   of the specification (the sign-off size bar allows 1.5 times the ceiling).
   The egress buffer of 13 headers alone holds 7,514 flops, and every ASAP7
   scan flop has only an inverted output.
-- The slice has no clock tree or routing yet, and neither level has a GDS,
+- The slice is not routed yet, and neither level has a GDS,
   hand-off views or a full sign-off run; IR drop, DRC and LVS are not
   measured. The top's clock tree and global route (runs top-c1 and top-g1)
   were timed with the slices untimed.
