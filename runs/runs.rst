@@ -129,3 +129,13 @@ without taps and macros.
      -
      - 4,373 um2
      - slice-c1.rst
+   * - slice-r1
+     - slice
+     - global route, stopped after 1,095 s without a result
+     -
+     -
+     -
+     - not reached
+     - not routed
+     -
+     - slice-c1.rst

@@ -50,3 +50,8 @@ The 3,152 hold buffers sit mostly on the SRAM inputs, which need 50 ps of
 hold. They take the rows to 81.4%, which leaves little room for the
 router; the next run should weigh a lower starting density against the 52%
 target.
+
+The first routing attempt on this database (run slice-r1, a global route on
+M2 to M6 with 8 threads) was stopped after 1,095 s without a result, so it
+gave no overflow figure. Its cause was not diagnosed; the row use of 81.4%
+after hold repair is the first suspect.
