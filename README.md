@@ -30,7 +30,7 @@ are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.0 ns, WNS >= 0 | slice WNS +2.6 ps, TNS 0 (placed); -2.1 ps after its clock tree | slice-p2, slice-c1 |
-| | | top WNS +109.0 ps, TNS 0 (placed, slice paths not timed) | top-p2 |
+| | | top WNS +109.0 ps, TNS 0 (placed, slice paths not timed); -44.3 ps after its clock tree by the stage script, +69.9 ps by a second script, not reconciled | top-p2, top-c1 |
 | hold at FF and SS | >= 0 with 8 ps uncertainty | slice +6.4 ps at SS, -1.4 ps at FF after its clock tree; top -5.2 ps at FF after its clock tree, -18.8 ps on global routes | slice-c1, top-c1, top-g1 |
 | fabric clock | 2.5 ns | constrained; top placed | top-p2 |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the constraints; early check passes | ci |
