@@ -99,7 +99,9 @@ module tre_egress #(
     end
   end
 
-  // write the gated entries
+  // Write every arriving beat into the free entry, whether it stays there
+  // or not, so that egr_ready stays out of the clock-gate enables. Credits
+  // keep the entry under the write pointer free whenever a beat arrives.
   beat_t storage_selected [ENTRIES];
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
@@ -108,7 +110,7 @@ module tre_egress #(
 
     tre_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (route.input_to_storage && write_pointer[i] || !rst_n),
+      .enable      (in_valid && write_pointer[i] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
