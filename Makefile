@@ -32,6 +32,9 @@ help:
 	@echo "make slice-synth|slice-floorplan|slice-tap|slice-pdn|slice-scan|slice-place|slice-reports"
 	@echo "make slice-abstract   floorplan abstract of the slice for the top"
 	@echo "make slice-cts        clock tree of the slice, setup and hold repair"
+	@echo "make slice-route      routed slice with fill, final.odb and final.def (NUM_THREADS=8)"
+	@echo "make slice-gds        final.gds of the routed slice"
+	@echo "make slice-views      abstract, timing views at SS, TT and FF, netlist"
 	@echo "make slice-early      signoff --early on the placed slice"
 	@echo "make top-synth        netlist of the top with the slice as a black box"
 	@echo "make xcheck           four-state reset check of the RTL (Icarus)"
@@ -88,8 +91,31 @@ $(SLICE)/reports/place.txt: $(SLICE)/reports.sha
 	done
 	grep -h '^reports: ' $(SLICE)/logs/reports_func.log $(SLICE)/logs/reports_shift.log > $@
 
-# slice clock tree
+# slice back end
 $(eval $(call openroad_stage,tre_slice,cts,flow/cts.tcl,constraints/tre_slice.sdc $(SLICE)/place.odb))
+$(eval $(call openroad_stage,tre_slice,route,flow/route.tcl,constraints/tre_slice.sdc $(SLICE)/cts.odb))
+$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.spef: $(SLICE)/route.odb
+	@test -f $@
+
+# slice stream-out
+$(SLICE)/gds.sha: scripts/gds.py flow/settings.tcl $(SLICE)/final.def FORCE
+	$(stamp)
+$(SLICE)/final.gds: TIME_FORMAT = gds: %e s, %M KB peak
+$(SLICE)/final.gds: $(SLICE)/gds.sha
+	@mkdir -p $(SLICE)/logs
+	@echo "tre_slice: gds"
+	DESIGN=tre_slice BUILD_DIR=$(SLICE) $(TIME) klayout -zz -r scripts/gds.py 2>&1 | tee $(SLICE)/logs/gds.log | $(PROGRESS)
+
+# slice views for the top, one corner a session, SS last
+$(SLICE)/views.sha: flow/views.tcl $(FLOW) constraints/tre_slice.sdc $(SLICE)/final.odb $(SLICE)/final.spef FORCE
+	$(stamp)
+$(SLICE)/views/tre_slice.lef: $(SLICE)/views.sha
+	@mkdir -p $(@D) $(SLICE)/logs
+	@echo "tre_slice: views"
+	for corner in FF TT SS; do \
+	  DESIGN=tre_slice BUILD_DIR=$(SLICE) VIEW_CORNER=$$corner $(OPENROAD) -no_init -exit flow/views.tcl 2>&1 \
+	    | tee $(SLICE)/logs/views_$$corner.log | $(PROGRESS); \
+	done
 
 # slice abstract for the top
 $(SLICE)/abstract.sha: flow/abstract.tcl $(FLOW) $(SLICE)/pdn.odb FORCE
@@ -99,7 +125,8 @@ $(SLICE)/abstract/tre_slice.lef: $(SLICE)/abstract.sha
 	@echo "tre_slice: abstract"
 	DESIGN=tre_slice BUILD_DIR=$(SLICE) $(OPENROAD) -no_init -exit flow/abstract.tcl 2>&1 | tee $(SLICE)/logs/abstract.log | $(PROGRESS)
 
-.PHONY: slice-synth slice-floorplan slice-tap slice-pdn slice-scan slice-place slice-reports slice-abstract slice-cts slice-early clean-slice
+.PHONY: slice-synth slice-floorplan slice-tap slice-pdn slice-scan slice-place slice-reports slice-abstract slice-early clean-slice
+.PHONY: slice-cts slice-route slice-gds slice-views
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-tap: $(SLICE)/tap.odb
@@ -109,6 +136,9 @@ slice-place: $(SLICE)/place.odb
 slice-reports: $(SLICE)/reports/place.txt
 slice-abstract: $(SLICE)/abstract/tre_slice.lef
 slice-cts: $(SLICE)/cts.odb
+slice-route: $(SLICE)/route.odb
+slice-gds: $(SLICE)/final.gds
+slice-views: $(SLICE)/views/tre_slice.lef
 
 # constraints and taps of the placed slice
 SLICE_SIGNOFF ?= signoff/tre_slice.toml
@@ -134,11 +164,20 @@ top-synth: $(TOP)/synth.v
 # top stages
 -include flow/top.mk
 
+# the project's own layout and timing checks
+-include flow/checks.mk
+
 # continuous integration: sign-off function checks, the slice through
 # placement, the early checks and the project's own checks
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# both levels from RTL to GDS, the sign-off command at each level and the
+# project's own checks (NUM_THREADS=8 for the recorded run)
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
 
 # four-state reset check of the top's RTL
 IVERILOG ?= iverilog
@@ -164,33 +203,34 @@ xcheck:
 xcheck-bad:
 	$(call xcheck_run,bad,$(filter-out rtl/tre_reset_sync.sv,$(TOP_RTL)) tests/xcheck/bad/tre_reset_sync.sv)
 
-# scan shift simulation of placed netlists
+# scan shift simulation of the netlists of one stage, placed by default
 VERILATOR ?= verilator
-SCAN_SIM := $(BUILD)/scan_sim
+SCAN_STAGE ?= place
+SCAN_SIM := $(BUILD)/scan_sim/$(SCAN_STAGE)
 VERILATOR_FLAGS := --binary --timing -j $(NUM_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD
 
 $(SCAN_SIM)/cells.v: scripts/scan_cell_models.tcl flow/settings.tcl
 	@mkdir -p $(@D)
 	DESIGN=tre_slice BUILD_DIR=$(SCAN_SIM) CELL_MODELS=$@ $(YOSYS) -q -c scripts/scan_cell_models.tcl
 
-$(SCAN_SIM)/%/place.v: $(BUILD)/%/place.odb scripts/write_netlist.tcl
+$(SCAN_SIM)/%/netlist.v: $(BUILD)/%/$(SCAN_STAGE).odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
-	DESIGN=$* BUILD_DIR=$(BUILD)/$* NETLIST=$@ $(OPENROAD) -no_init -exit scripts/write_netlist.tcl 2>&1 | tee $(@D)/netlist.log | $(PROGRESS)
+	DESIGN=$* BUILD_DIR=$(BUILD)/$* STAGE=$(SCAN_STAGE) NETLIST=$@ $(OPENROAD) -no_init -exit scripts/write_netlist.tcl 2>&1 | tee $(@D)/netlist.log | $(PROGRESS)
 
-$(SCAN_SIM)/tre_slice_bad/place.v: $(SCAN_SIM)/tre_slice/place.v scripts/break_scan_chain.py
+$(SCAN_SIM)/tre_slice_bad/netlist.v: $(SCAN_SIM)/tre_slice/netlist.v scripts/break_scan_chain.py
 	@mkdir -p $(@D)
 	python3 scripts/break_scan_chain.py $< $@
 
 # trace, compile and run: folder, module, further netlists, defines
 define scan_sim_level
-$(SCAN_SIM)/$(1)/chains.txt: $(SCAN_SIM)/$(1)/place.v $(3) scripts/scan_chains.py
-	python3 scripts/scan_chains.py $(2) $(SCAN_SIM)/$(1)/place.v $(3) --chains $$@ --models $(SCAN_SIM)/$(1)/models.v
+$(SCAN_SIM)/$(1)/chains.txt: $(SCAN_SIM)/$(1)/netlist.v $(3) scripts/scan_chains.py
+	python3 scripts/scan_chains.py $(2) $(SCAN_SIM)/$(1)/netlist.v $(3) --chains $$@ --models $(SCAN_SIM)/$(1)/models.v
 
 $(SCAN_SIM)/$(1)/obj/scan_sim: $(SCAN_SIM)/$(1)/chains.txt $(SCAN_SIM)/cells.v scripts/scan_shift_tb.sv $(wildcard tb/macros/*.v)
 	@echo "scan_sim: compile $(1)"
 	$$(TIME) $(VERILATOR) $(VERILATOR_FLAGS) $(4) --top-module scan_shift_tb -GCHAINS=$$$$(wc -l < $$<) \
 	  --Mdir $(SCAN_SIM)/$(1)/obj -o scan_sim $(SCAN_SIM)/cells.v $(SCAN_SIM)/$(1)/models.v $(wildcard tb/macros/*.v) \
-	  $(SCAN_SIM)/$(1)/place.v $(3) scripts/scan_shift_tb.sv > $(SCAN_SIM)/$(1)/verilator.log 2>&1 \
+	  $(SCAN_SIM)/$(1)/netlist.v $(3) scripts/scan_shift_tb.sv > $(SCAN_SIM)/$(1)/verilator.log 2>&1 \
 	  || { tail -n 30 $(SCAN_SIM)/$(1)/verilator.log; exit 1; }
 
 .PHONY: $(1)-scan-sim
@@ -203,7 +243,7 @@ endef
 # must end with "scan_sim: FAIL".
 $(eval $(call scan_sim_level,tre_slice,tre_slice))
 $(eval $(call scan_sim_level,tre_slice_bad,tre_slice))
-$(eval $(call scan_sim_level,tre_top,tre_top,$(SCAN_SIM)/tre_slice/place.v,-DSCAN_TOP))
+$(eval $(call scan_sim_level,tre_top,tre_top,$(SCAN_SIM)/tre_slice/netlist.v,-DSCAN_TOP))
 
 .PHONY: slice-scan-sim slice-scan-sim-bad top-scan-sim
 slice-scan-sim: tre_slice-scan-sim

@@ -247,7 +247,7 @@ dict for {macro iterms} $macro_clock_pins {
       set best_distance $distance
     }
   }
-  set name clkbuf_macro_[expr {[llength $macro_buffers] + 1}]
+  set name clkbuf_macro_[expr {[llength $macro_buffers] / 2 + 1}]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 1]] $name]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
@@ -288,17 +288,28 @@ proc input_slacks {macro} {
 }
 
 # Move an SRAM's leaf buffer up the ungated tree while its inputs miss
-# hold and keep setup to spare. This clocks it earlier than its registers,
-# which its outputs, some 200 ps of setup ahead, can afford.
+# hold and keep setup to spare, and while the tree buffer above lies near.
+# This clocks it earlier than its registers, which its outputs, some 200 ps
+# of setup ahead, can afford. A trunk stretched 80 um to an SRAM took
+# 235 ps more at SS once routed.
 foreach {macro buffer} $macro_buffers {
   lassign [input_slacks $macro] setup hold
   set levels 0
+  lassign [$buffer getLocation] x y
   while {$hold < $hold_margin} {
     set input [[$buffer findITerm A] getNet]
     if {[llength [$input getBTerms]]} {
       break
     }
     set parent [[[net_driver $input] getInst] findITerm A]
+    set parent_driver [net_driver [$parent getNet]]
+    if {$parent_driver eq ""} {
+      break
+    }
+    lassign [[$parent_driver getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > [ord::microns_to_dbu $macro_clock_reach]} {
+      break
+    }
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect [$parent getNet]
     estimate_parasitics -placement
@@ -338,14 +349,24 @@ report_slack "after setup repair"
 detailed_placement
 
 # Repair hold at both corners with the kit's delay cells, which hold more
-# delay in a site than buffers. Port paths need some 30 ps each, and their
-# buffers are legalized as far as the rows above the foot of the centre
-# column.
+# delay in a site than buffers; buffers alone took 415 um2 and could not
+# be legalized. At SS a delay cell takes four times its FF delay, and two
+# in a row broke setup on port paths, so setup is repaired again and hold
+# once more.
 unset_dont_use [get_lib_cells */$hold_cells]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -setup -setup_margin $setup_margin -max_passes 10
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells */$hold_cells]
-detailed_placement -max_displacement $hold_displacement
 report_slack "after hold repair"
+
+# The port and SRAM buffers crowd the foot and the middle of the centre
+# column, and are legalized as far as the rows around them. Setup is
+# repaired once more for the cells that moved.
+detailed_placement -max_displacement $hold_displacement
+report_slack "legalized"
+repair_timing -setup -setup_margin $setup_margin -max_passes 10
+detailed_placement
 
 foreach inst $tree_cells {
   $inst setDoNotTouch 0

@@ -94,6 +94,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_$clock_flavour
 set clock_wire_layer M5
 set clock_min_route_layer M4
 
+# An SRAM's own leaf buffer moves up the tree only to buffers this near,
+# in um.
+set macro_clock_reach 25
+
 # Gated trees are balanced to the mean register latency of SS and FF,
 # where a tree buffer takes about 20 ps; roots closer than this, in ps,
 # stay as built.
@@ -105,17 +109,20 @@ set flop_padding 5
 
 # Timing repair after the tree, in ps. The hold margin is kept at the
 # slice ports for the difference between flat and hierarchical timing.
-# Hold buffers are the kit's delay cells, legalized up to 40 um away.
+# Hold buffers are the kit's delay cells, legalized up to 60 um away.
 set setup_margin 10
 set hold_margin 5
 set hold_buffer_percent 30
 set hold_cells HB*xp67_ASAP7_75t_*
-set hold_displacement {40 40}
+set hold_displacement {60 60}
 
-# routing
+# Routing. Placement judges congestion with a quarter of each layer held
+# back; global routing holds back a tenth, with which it closed without
+# overflow, against 8,760 edges over at a quarter.
 set min_route_layer M2
 set max_route_layer M6
 set layer_adjustment 0.25
+set route_layer_adjustment 0.1
 
 # fill, every flavour
 set fill_cells {}

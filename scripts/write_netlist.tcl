@@ -1,4 +1,4 @@
-# Placed netlist for simulation
+# Netlist for simulation
 
 set stage_name netlist
 source flow/common.tcl
