@@ -31,3 +31,42 @@ $(eval $(call openroad_stage,tre_top,grt,flow/top/route.tcl,$(TOP_FLOW) constrai
 .PHONY: top-cts top-grt
 top-cts: $(TOP)/cts.odb
 top-grt: $(TOP)/grt.odb
+
+# repair on global routes, then detailed route, fill and extraction
+TOP_TIMING := $(TOP_FLOW) flow/top/corners.tcl constraints/tre_top.sdc $(wildcard $(TOP_SLICE_LIB) $(TOP_SLICE_LIB:_ss.lib=_ff.lib))
+$(eval $(call openroad_stage,tre_top,repair,flow/top/repair.tcl,$(TOP_TIMING) $(TOP)/grt.odb))
+$(eval $(call openroad_stage,tre_top,route,flow/top/detail.tcl,$(TOP_TIMING) $(TOP)/repair.odb))
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/route.odb
+	@test -f $@
+
+.PHONY: top-repair top-route
+top-repair: $(TOP)/repair.odb
+top-route: $(TOP)/route.odb
+
+# Stream-out, with the routed slice's own GDS in place of its abstract.
+# The slice's GDS comes from its own flow, which this target never starts.
+$(TOP)/gds.sha: scripts/gds.py flow/settings.tcl $(TOP_FLOW) $(TOP)/final.def $(SLICE)/final.gds FORCE
+	$(stamp)
+$(TOP)/final.gds: TIME_FORMAT = gds: %e s, %M KB peak
+$(TOP)/final.gds: $(TOP)/gds.sha
+	@mkdir -p $(TOP)/logs
+	@echo "tre_top: gds"
+	DESIGN=tre_top BUILD_DIR=$(TOP) $(TIME) klayout -zz -r scripts/gds.py 2>&1 | tee $(TOP)/logs/gds.log | $(PROGRESS)
+
+.PHONY: top-gds
+top-gds: $(TOP)/final.gds
+
+# Timing at one corner and mode a session, as sign-off reads it. The bad
+# run reads the constraints as before the tree and must fail.
+TOP_TIMING_STAGE ?= final
+.PHONY: top-timing top-timing-bad
+top-timing:
+	@mkdir -p $(TOP)/logs
+	for mode in func shift; do for corner in SS FF; do \
+	  BUILD_DIR=$(TOP) STAGE=$(TOP_TIMING_STAGE) MODE=$$mode CORNER=$$corner $(OPENROAD) -no_init -exit scripts/top_timing.tcl 2>&1 \
+	    | tee $(TOP)/logs/timing_$(TOP_TIMING_STAGE)_$${mode}_$$corner.log | grep '^timing: '; \
+	done; done
+top-timing-bad:
+	@mkdir -p $(TOP)/logs
+	! BUILD_DIR=$(TOP) STAGE=$(TOP_TIMING_STAGE) IDEAL_CLOCKS=1 $(OPENROAD) -no_init -exit scripts/top_timing.tcl > $(TOP)/logs/timing_bad.log 2>&1
+	grep '^timing: FAIL' $(TOP)/logs/timing_bad.log

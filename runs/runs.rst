@@ -119,6 +119,36 @@ without taps and macros.
      - not routed
      -
      - top-g1.rst
+   * - top-c2
+     - top
+     - clock tree after the egress enable change
+     - +2.3 ps
+     - 0
+     - -6.1 ps (FF)
+     -
+     -
+     -
+     - top-r1.rst
+   * - top-g2
+     - top
+     - global route
+     - -74.7 ps
+     - -5,264 ps
+     - -24.1 ps (FF)
+     - 0
+     - not routed
+     -
+     - top-r1.rst
+   * - top-r1
+     - top
+     - repair on global routes; detailed route running
+     - -11.4 ps
+     - -227 ps
+     - -6.7 ps (FF)
+     - 0
+     - not reached
+     -
+     - top-r1.rst
    * - slice-c1
      - slice
      - clock tree, setup and hold repair

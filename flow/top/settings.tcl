@@ -8,6 +8,7 @@ if {$design ne "tre_top"} {
 set slice_master tre_slice
 set slice_lef [expr {[info exists ::env(SLICE_LEF)] ? $::env(SLICE_LEF) : "build/tre_slice/abstract/tre_slice.lef"}]
 set slice_lib [expr {[info exists ::env(SLICE_LIB)] ? $::env(SLICE_LIB) : "build/tre_slice/abstract/tre_slice_ss.lib"}]
+set slice_gds [expr {[info exists ::env(SLICE_GDS)] ? $::env(SLICE_GDS) : "build/tre_slice/final.gds"}]
 
 # netlist into the floorplan
 set netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "$build_dir/synth.v"}]

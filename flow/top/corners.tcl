@@ -1,0 +1,63 @@
+# Top corner views
+
+# read kit and slice views at SS and FF
+proc read_corners {} {
+  read_lef $::tech_lef
+  foreach path [concat $::cell_lefs $::macro_lefs] {
+    read_lef $path
+  }
+  read_lef $::slice_lef
+  define_corners ss ff
+  foreach corner {ss ff} {
+    foreach path [concat [kit_liberty [string toupper $corner] $::vt_flavours] $::macro_libs] {
+      read_liberty -corner $corner $path
+    }
+  }
+  set ::slice_timed [expr {[file exists $::slice_lib] && [file exists $::slice_lib_ff]}]
+  if {$::slice_timed} {
+    read_liberty -corner ss $::slice_lib
+    read_liberty -corner ff $::slice_lib_ff
+    puts "$::stage_name: slice timing from $::slice_lib and $::slice_lib_ff"
+  } else {
+    puts "$::stage_name: no slice timing views at $::slice_lib, paths through the slices are not timed"
+  }
+}
+
+# Read the constraints of a mode once the parasitics are in place. The
+# port budgets count from the register nearest the mean clock arrival,
+# and that register is chosen while the SDC is read.
+proc read_mode {mode} {
+  set ::clock_tree_built 1
+  read_constraints $mode
+}
+
+# print slack of one mode at both corners, in ps
+proc report_corners {step mode} {
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s: %s, %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $::stage_name $step $mode \
+      [string toupper $corner] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+
+# route globally with the top's layer adjustments
+proc route_globally {report} {
+  foreach {layer adjustment} $::top_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  file delete $report
+  tee -variable log "global_route -congestion_iterations $::grt_congestion_iterations -congestion_report_file $report -allow_congestion -verbose"
+  set overflow 0
+  foreach line [split $log \n] {
+    if {[regexp {^\s*Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
+      set overflow $total
+    }
+  }
+  if {![regexp -line {^\s*Total\s} $log]} {
+    error "$::stage_name: no total line in the global router's report"
+  }
+  puts "$::stage_name: global route overflow $overflow"
+  return $overflow
+}
