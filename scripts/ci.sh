@@ -58,8 +58,8 @@ signoff_step() {
 }
 
 # sign-off function checks of both levels
-signoff_step slice-bench signoff/tre_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice
-signoff_step top-bench signoff/tre_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+signoff_step slice-bench signoff/tre_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice
+signoff_step top-bench signoff/tre_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 
 # slice through global placement, its early check and the floorplan check
 step slice-place make "${make_flags[@]}" slice-reports
