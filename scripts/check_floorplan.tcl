@@ -315,8 +315,8 @@ if {$level eq "tre_slice"} {
 }
 
 # Find the next chain element after a net: a scan flop's SI pin or a scan
-# output, searched through buffers only, since the flop's own inverters feed
-# the function.
+# output, searched through buffers and the hold repair's delay cells only,
+# since the flop's own inverters feed the function.
 proc chain_next {net} {
   set queue [list $net]
   set seen {}
@@ -340,7 +340,7 @@ proc chain_next {net} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend queue $output

@@ -1,0 +1,175 @@
+# Flat timing
+
+# Usage: sta -no_init -exit -threads 2 scripts/flat_timing.tcl, with in the
+# environment CORNER (SS or FF), TOP_NETLIST, SLICE_NETLIST, TOP_SPEF,
+# SLICE_SPEF and OUT, the summary file. SKIP_SPEF names a slice instance
+# whose SPEF is left out, for the bad run only.
+
+set ::env(DESIGN) tre_top
+source flow/settings.tcl
+set corner $::env(CORNER)
+set slice_pattern u_slice*
+set summary {}
+set failures 0
+
+proc note {line} {
+  puts "flat_timing: $line"
+  lappend ::summary $line
+}
+
+proc input {name} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    error "$name [expr {[info exists ::env($name)] ? $::env($name) : {}}] does not exist"
+  }
+  return $::env($name)
+}
+
+# Run a command and return what it printed.
+proc captured {command} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $command} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error "$command: $message"
+  }
+  return $text
+}
+
+# Print the worst path of one kind through the slice boundary.
+proc boundary_path {kind} {
+  set ends [find_timing_paths -path_delay $kind -through [get_pins $::slice_pattern/*] -group_path_count 1]
+  if {[llength $ends] == 0} {
+    error "no $kind path crosses a slice boundary"
+  }
+  set end [lindex $ends 0]
+  set slack [get_property $end slack]
+  set from [get_full_name [get_property $end startpoint]]
+  set to [get_full_name [get_property $end endpoint]]
+  return [list $slack $from $to]
+}
+
+proc analyse {} {
+  global corner
+
+  # read Liberty of one corner and both netlists
+  foreach path [concat [kit_liberty $corner $::vt_flavours] $::macro_libs] {
+    read_liberty $path
+  }
+  read_verilog [input TOP_NETLIST]
+  read_verilog [input SLICE_NETLIST]
+  link_design -no_black_boxes tre_top
+  set slices [lsort -dictionary [get_full_name [get_cells $::slice_pattern]]]
+  if {[llength $slices] != 8} {
+    error "found [llength $slices] slice instances, expected 8"
+  }
+  note "linked tre_top flat with [llength $slices] slices at $corner"
+
+  # read the top's parasitics, and the slice's once for each instance
+  read_spef [input TOP_SPEF]
+  set skipped [expr {[info exists ::env(SKIP_SPEF)] ? $::env(SKIP_SPEF) : ""}]
+  foreach slice $slices {
+    if {$slice eq $skipped} {
+      puts "flat_timing: leaving out the SPEF of $slice"
+      continue
+    }
+    read_spef -path $slice [input SLICE_SPEF]
+  }
+
+  # every net annotated, and every slice instance
+  set report [captured {report_parasitic_annotation -report_unannotated}]
+  set bare {}
+  foreach slice $slices {
+    if {[regexp -line "^\\s*$slice/" $report]} {
+      lappend bare $slice
+    }
+  }
+  if {[llength $bare]} {
+    error "no parasitics on the nets of [join $bare {, }]: its SPEF was not read"
+  }
+  if {![regexp {unannotated\s+(\d+)} $report]} {
+    puts $report
+    error "report_parasitic_annotation gave no count of unannotated nets"
+  }
+  set unannotated 0
+  foreach {- count} [regexp -all -inline {unannotated\s+(\d+)} $report] {
+    incr unannotated $count
+  }
+  if {$unannotated} {
+    puts $report
+    error "$unannotated nets without parasitics"
+  }
+  note "parasitics on every net"
+
+  foreach mode {func shift} {
+
+    # Read the constraints of one mode. The second read replaces every
+    # clock, delay and case value that the first set.
+    set ::SIGNOFF_MODE $mode
+    set ::env(SIGNOFF_MODE) $mode
+    set ::clock_tree_built 1
+    set log [captured {read_sdc constraints/tre_top.sdc}]
+    set misses [regexp -all -inline -line {^.*(?:not found|no valid objects).*$} $log]
+    if {[llength $misses]} {
+      error "constraints/tre_top.sdc names objects that do not exist: [join $misses {; }]"
+    }
+
+    # Hold the clock gates' test enables at 0 in shift. The kit's clock gate
+    # passes no rising edge in OpenSTA with its test enable at 1, which
+    # would leave every register behind a gate unclocked and untimed.
+    if {$mode eq "shift"} {
+      set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+      if {[llength $gates]} {
+        set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+      }
+    }
+    set_propagated_clock [all_clocks]
+
+    # whole design
+    set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+
+    # paths through a slice boundary
+    lassign [boundary_path max] setup_cross setup_from setup_to
+    lassign [boundary_path min] hold_cross hold_from hold_to
+    set setup_cross [sta::time_sta_ui $setup_cross]
+    set hold_cross [sta::time_sta_ui $hold_cross]
+
+    set verdict ok
+    foreach slack [list $setup_wns $hold_wns $setup_cross $hold_cross] {
+      if {$slack < 0} {
+        set verdict FAIL
+      }
+    }
+    if {$verdict eq "FAIL"} {
+      incr ::failures
+    }
+    note [format "%-4s %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+      $verdict $corner $mode $setup_wns $setup_tns $hold_wns $hold_tns]
+    note [format "     %s %s across slices: setup %.1f ps from %s to %s" $corner $mode $setup_cross $setup_from $setup_to]
+    note [format "     %s %s across slices: hold %.1f ps from %s to %s" $corner $mode $hold_cross $hold_from $hold_to]
+    set prefix [file rootname $::env(OUT)]_$mode
+    report_checks -path_delay max -through [get_pins $::slice_pattern/*] -format full_clock_expanded -digits 1 > $prefix.setup.rpt
+    report_checks -path_delay min -through [get_pins $::slice_pattern/*] -format full_clock_expanded -digits 1 > $prefix.hold.rpt
+  }
+}
+
+if {![info exists ::env(OUT)]} {
+  puts "flat_timing: FAIL OUT is not given"
+  exit 1
+}
+file mkdir [file dirname $::env(OUT)]
+set failed [catch analyse message]
+if {$failed} {
+  note "FAIL $corner: $message"
+  incr failures
+}
+set handle [open $::env(OUT) w]
+puts $handle [join $summary \n]
+close $handle
+if {$failures} {
+  puts "flat_timing: FAIL at $corner, see $::env(OUT)"
+  exit 1
+}
+puts "flat_timing: PASS at $corner"
