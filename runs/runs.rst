@@ -141,7 +141,7 @@ without taps and macros.
      - top-r1.rst
    * - top-r1
      - top
-     - repair on global routes; detailed route running
+     - repair on global routes; detailed route stopped unfinished
      - -11.4 ps
      - -227 ps
      - -6.7 ps (FF)
@@ -169,3 +169,23 @@ without taps and macros.
      - not routed
      -
      - slice-c1.rst
+   * - slice-r2
+     - slice
+     - repair on global routes, stopped in the second global route
+     - -5.4 ps (repaired, first routes)
+     - -15,871 ps
+     - -68.8 ps
+     - 0 (first route)
+     - not routed
+     -
+     - slice-r3.rst
+   * - top-r2
+     - top
+     - detailed route, slices untimed
+     - -13.7 ps
+     - -168 ps
+     - -14.9 ps (FF)
+     - 0
+     - 0 (router)
+     - 10,578 um2
+     - top-r2.rst
