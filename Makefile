@@ -30,9 +30,9 @@ all: slice-reports slice-abstract
 
 help:
 	@echo "make slice-synth|slice-floorplan|slice-tap|slice-pdn|slice-scan|slice-place|slice-reports"
-	@echo "make slice-abstract   floorplan abstract of the slice for the top"
+	@echo "make slice-abstract   floorplan abstract of the slice, ahead of its routing"
 	@echo "make slice-cts        clock tree of the slice, setup and hold repair"
-	@echo "make slice-route      routed slice with fill, final.odb and final.def (NUM_THREADS=8)"
+	@echo "make slice-route      routed slice with fill, final.odb, final.def, final.spef (NUM_THREADS=8)"
 	@echo "make slice-gds        final.gds of the routed slice"
 	@echo "make slice-views      abstract, timing views at SS, TT and FF, netlist"
 	@echo "make slice-early      signoff --early on the placed slice"
@@ -93,8 +93,14 @@ $(SLICE)/reports/place.txt: $(SLICE)/reports.sha
 
 # slice back end
 $(eval $(call openroad_stage,tre_slice,cts,flow/cts.tcl,constraints/tre_slice.sdc $(SLICE)/place.odb))
-$(eval $(call openroad_stage,tre_slice,route,flow/route.tcl,constraints/tre_slice.sdc $(SLICE)/cts.odb))
-$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.spef: $(SLICE)/route.odb
+$(eval $(call openroad_stage,tre_slice,grt,flow/grt.tcl,constraints/tre_slice.sdc $(SLICE)/cts.odb))
+$(eval $(call openroad_stage,tre_slice,route,flow/route.tcl,flow/route_reports.tcl constraints/tre_slice.sdc $(SLICE)/grt.odb))
+$(SLICE)/route.spef: $(SLICE)/route.odb
+	@test -f $@
+
+# final database, DEF and parasitics
+$(eval $(call openroad_stage,tre_slice,final,flow/final.tcl,$(SLICE)/route.odb))
+$(SLICE)/final.def $(SLICE)/final.spef: $(SLICE)/final.odb
 	@test -f $@
 
 # slice stream-out
@@ -117,7 +123,7 @@ $(SLICE)/views/tre_slice.lef: $(SLICE)/views.sha
 	    | tee $(SLICE)/logs/views_$$corner.log | $(PROGRESS); \
 	done
 
-# slice abstract for the top
+# floorplan abstract of the slice, for a top placed ahead of the routed slice
 $(SLICE)/abstract.sha: flow/abstract.tcl $(FLOW) $(SLICE)/pdn.odb FORCE
 	$(stamp)
 $(SLICE)/abstract/tre_slice.lef: $(SLICE)/abstract.sha
@@ -136,7 +142,7 @@ slice-place: $(SLICE)/place.odb
 slice-reports: $(SLICE)/reports/place.txt
 slice-abstract: $(SLICE)/abstract/tre_slice.lef
 slice-cts: $(SLICE)/cts.odb
-slice-route: $(SLICE)/route.odb
+slice-route: $(SLICE)/final.odb
 slice-gds: $(SLICE)/final.gds
 slice-views: $(SLICE)/views/tre_slice.lef
 

@@ -1,0 +1,92 @@
+# Global routing
+
+set stage_name grt
+source flow/common.tcl
+
+# read kit views at SS and FF
+read_lef $tech_lef
+foreach path [concat $cell_lefs $macro_lefs] {
+  read_lef $path
+}
+define_corners ss ff
+foreach corner {ss ff} {
+  foreach path [concat [kit_liberty [string toupper $corner] $vt_flavours] $macro_libs] {
+    read_liberty -corner $corner $path
+  }
+}
+read_db $build_dir/cts.odb
+puts "grt: read $build_dir/cts.odb at SS and FF"
+set ::clock_tree_built 1
+read_constraints func
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# set wire models and layers
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_route_layer-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_layer_adjustment
+set_dont_use $dont_use
+
+# print slack at SS and FF
+proc report_corners {step} {
+  set setup [sta::worst_slack_scene [sta::find_scene ss] max]
+  set tns [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]
+  set hold [tcl::mathfunc::min [sta::worst_slack_scene [sta::find_scene ss] min] [sta::worst_slack_scene [sta::find_scene ff] min]]
+  puts [format "grt: %s: setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps" $step \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
+}
+
+# Take the double-spacing rule off the tree's nets. Global routing gave
+# it up net by net, fifty iterations each, in this crowded column.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# route globally
+puts "grt: global route"
+global_route -congestion_report_file $report_dir/route_congestion.rpt
+estimate_parasitics -global_routing
+report_corners "after global route"
+
+# Keep the tree buffers out of repair. The clock gates stay free, since
+# repair may buffer their enables.
+set tree_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+      lappend tree_cells [$iterm getInst]
+    }
+  }
+}
+
+# Repair at global route. Setup is repaired only by threshold-voltage
+# swaps and same-footprint sizing: with buffers, clones and larger cells
+# the rows, at 81% after the tree, spread by legalization (HPWL +16%), and
+# the second global route overflowed by 24,431 at the column's foot. Hold
+# waits for the extracted wires: on global routes a few short clock nets
+# to the SRAMs read 50 fF, hold read -68.8 ps against -1.4 ps after the
+# tree, and 900 delay cells spread the rows by 15% again.
+repair_design
+detailed_placement -max_displacement $hold_displacement
+repair_timing -setup -sequence vt_swap,sizeup_match -setup_margin $setup_margin -max_passes 10
+foreach inst $tree_cells {
+  $inst setDoNotTouch 0
+}
+
+# Legalize and route globally again, in full. An incremental route after
+# repair had not ended after 30 minutes; the full one takes three.
+detailed_placement -max_displacement $hold_displacement
+puts "grt: global route after repair"
+global_route -congestion_report_file $report_dir/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corners "after repair"
+write_db $build_dir/grt.odb
+
