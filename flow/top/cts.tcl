@@ -103,7 +103,7 @@ set worst_offset [tcl::mathfunc::max {*}[lmap value $slice_offsets {expr {abs($v
 if {$slice_timed && $worst_offset > $slice_offset_limit} {
   error [format "cts: slice registers up to %.1f ps off the spine's, above %d ps" $worst_offset $slice_offset_limit]
 }
-puts [format "cts: slices up to %.1f ps off the spine's registers, with %d ps of slice latency" $worst_offset $slice_clock_latency]
+puts [format "cts: slices up to %.1f ps off the spine's registers, with %.1f ps of slice latency" $worst_offset $slice_clock_latency]
 
 # time against the built tree
 set ::clock_tree_built 1

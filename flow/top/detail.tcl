@@ -79,15 +79,9 @@ foreach mode {func shift} {
   }
 }
 
-# measure signal wire
-set wire_length 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL"} {
-    incr wire_length [$wire getLength]
-  }
-}
-lappend summary [format "reports: route %.0f um of signal wire, %d router violations" [ord::dbu_to_microns $wire_length] $violations]
+# Count the router's violations. The router's log gives the wire length,
+# since dbWire getLength returns no number in this OpenROAD.
+lappend summary [format "reports: route %d router violations" $violations]
 puts [lindex $summary end]
 
 # count the top's own cells and measure utilization

@@ -3,7 +3,7 @@
 set stage_name floorplan
 source flow/common.tcl
 source flow/top/settings.tcl
-puts "floorplan: $design from $netlist, slice abstract $slice_lef"
+puts "floorplan: $design from $netlist, slice view $slice_lef"
 
 # read views and netlist
 read_kit

@@ -6,8 +6,8 @@ if {$design ne "tre_top"} {
 
 # slice views
 set slice_master tre_slice
-set slice_lef [expr {[info exists ::env(SLICE_LEF)] ? $::env(SLICE_LEF) : "build/tre_slice/abstract/tre_slice.lef"}]
-set slice_lib [expr {[info exists ::env(SLICE_LIB)] ? $::env(SLICE_LIB) : "build/tre_slice/abstract/tre_slice_ss.lib"}]
+set slice_lef [expr {[info exists ::env(SLICE_LEF)] ? $::env(SLICE_LEF) : "build/tre_slice/views/tre_slice.lef"}]
+set slice_lib [expr {[info exists ::env(SLICE_LIB)] ? $::env(SLICE_LIB) : "build/tre_slice/views/tre_slice_ss.lib"}]
 set slice_gds [expr {[info exists ::env(SLICE_GDS)] ? $::env(SLICE_GDS) : "build/tre_slice/final.gds"}]
 
 # netlist into the floorplan
@@ -52,10 +52,24 @@ set top_route_layer M7
 
 # clock tree
 # The slice's internal core_clk insertion delay at SS, in ps, is added to
-# its pin's arrival to compare its registers with the spine's. It stays 0
-# until the routed slice's timing views give it; with the views read, an
-# offset above the limit stops the stage.
+# its pin's arrival to compare its registers with the spine's. It is the
+# largest max_clock_tree_path value of the slice's SS view, and 0 without
+# the view; with the view read, an offset above the limit stops the stage.
 set slice_clock_latency 0
+if {[file exists $slice_lib]} {
+  set handle [open $slice_lib]
+  set text [read $handle]
+  close $handle
+  set start [string first "max_clock_tree_path" $text]
+  if {$start < 0 || ![regexp -start $start {values\s*\(\s*"([^"]+)"} $text -> values]
+      || ![regexp {time_unit\s*:\s*"?1(ps|ns)"?} $text -> unit]} {
+    error "$slice_lib has no max_clock_tree_path values or no time unit"
+  }
+  set slice_clock_latency [tcl::mathfunc::max {*}[split [string map {" " ""} $values] ,]]
+  if {$unit eq "ns"} {
+    set slice_clock_latency [expr {$slice_clock_latency * 1000.0}]
+  }
+}
 set slice_lib_ff [string map {_ss.lib _ff.lib} $slice_lib]
 set slice_offset_limit 20
 
