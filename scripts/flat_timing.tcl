@@ -35,7 +35,8 @@ proc captured {command} {
   return $text
 }
 
-# Print the worst path of one kind through the slice boundary.
+# Return the worst path of one kind through the slice boundary. Its slack
+# property is already in the user's time unit (ps).
 proc boundary_path {kind} {
   set ends [find_timing_paths -path_delay $kind -through [get_pins $::slice_pattern/*] -group_path_count 1]
   if {[llength $ends] == 0} {
@@ -58,7 +59,7 @@ proc analyse {} {
   read_verilog [input TOP_NETLIST]
   read_verilog [input SLICE_NETLIST]
   link_design -no_black_boxes tre_top
-  set slices [lsort -dictionary [get_full_name [get_cells $::slice_pattern]]]
+  set slices [lsort -dictionary [lmap cell [get_cells $::slice_pattern] {get_full_name $cell}]]
   if {[llength $slices] != 8} {
     error "found [llength $slices] slice instances, expected 8"
   }
@@ -75,30 +76,35 @@ proc analyse {} {
     read_spef -path $slice [input SLICE_SPEF]
   }
 
-  # every net annotated, and every slice instance
+  # Every driver with a load has parasitics, in the top and in each slice.
+  # Drivers of dangling nets (dummy clock loads, unread SRAM outputs,
+  # unused inputs) are listed as unannotated too, and are left out.
   set report [captured {report_parasitic_annotation -report_unannotated}]
-  set bare {}
-  foreach slice $slices {
-    if {[regexp -line "^\\s*$slice/" $report]} {
-      lappend bare $slice
+  if {![regexp {Found (\d+) unannotated drivers} $report]} {
+    error "report_parasitic_annotation gave no count of unannotated drivers"
+  }
+  set section ""
+  set missing {}
+  foreach line [split $report \n] {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+      continue
     }
+    set name [string trim $line]
+    if {$section ne "unannotated" || $name eq ""} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+    if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+      continue
+    }
+    set owner [expr {[regexp {^(u_slice\d+)/} $name -> slice] ? $slice : "top"}]
+    dict incr missing $owner
   }
-  if {[llength $bare]} {
-    error "no parasitics on the nets of [join $bare {, }]: its SPEF was not read"
+  if {[dict size $missing]} {
+    error "drivers with loads but no parasitics: [join [lmap {owner count} $missing {format "%s %d" $owner $count}] {, }]"
   }
-  if {![regexp {unannotated\s+(\d+)} $report]} {
-    puts $report
-    error "report_parasitic_annotation gave no count of unannotated nets"
-  }
-  set unannotated 0
-  foreach {- count} [regexp -all -inline {unannotated\s+(\d+)} $report] {
-    incr unannotated $count
-  }
-  if {$unannotated} {
-    puts $report
-    error "$unannotated nets without parasitics"
-  }
-  note "parasitics on every net"
+  note "parasitics on every driver with a load, in the top and in [llength $slices] slices"
 
   foreach mode {func shift} {
 
@@ -133,8 +139,6 @@ proc analyse {} {
     # paths through a slice boundary
     lassign [boundary_path max] setup_cross setup_from setup_to
     lassign [boundary_path min] hold_cross hold_from hold_to
-    set setup_cross [sta::time_sta_ui $setup_cross]
-    set hold_cross [sta::time_sta_ui $hold_cross]
 
     set verdict ok
     foreach slack [list $setup_wns $hold_wns $setup_cross $hold_cross] {

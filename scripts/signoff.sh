@@ -110,7 +110,7 @@ step keepout make "${make_flags[@]}" keepout
 step_must_fail xcheck-bad "xcheck: FAIL" make "${make_flags[@]}" xcheck-bad
 step_must_fail scan-sim-bad "scan_sim: FAIL" make "${make_flags[@]}" SCAN_STAGE=final slice-scan-sim-bad
 step_must_fail vt-share-bad "vt_share: FAIL" python3 scripts/vt_share.py tests/cases/vt_share_over.v
-step_must_fail flat-timing-bad "no parasitics on the nets of u_slice5" make "${make_flags[@]}" flat-timing-bad
+step_must_fail flat-timing-bad "but no parasitics: u_slice5" make "${make_flags[@]}" flat-timing-bad
 step_must_fail ir-drop-bad "ir_drop: FAIL, the summed drop exceeds" make "${make_flags[@]}" ir-drop-bad
 step_must_fail keepout-bad "check_keepout: FAIL" make "${make_flags[@]}" keepout-bad
 
