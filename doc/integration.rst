@@ -27,8 +27,12 @@ Block
        egress on the east edge at mid height; AHB-Lite, ``fab_clk`` and
        ``fab_rst_n`` on the south edge at the east end
 
-The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are not
-built yet.
+The slice's hand-off views are built by ``make slice-views`` from its
+routed database: a LEF abstract with its supply pins on M6, Liberty at SS,
+TT and FF (each written alone, from the constraints without a driving
+cell), the netlist, and the GDS from ``make slice-gds``. The top's GDS
+(``make top-gds``) holds the slice GDS in each slice instance. The top's
+own LEF abstract and Liberty are not built yet.
 
 Clocks and resets
 -----------------
@@ -64,7 +68,8 @@ Power
 The chip's bumps over the block are modelled as VDD and VSS feed points on
 M9 every 50 um, each the size of a 16 um pad. The block's share of the 3%
 static drop per rail is 2.0% for the top-level grid and 1.0% inside the
-slices. The drop has not been analysed yet.
+slices. ``make ir-drop`` adds the two per rail; its figures are in the
+sign-off record of the runs.
 
 Test
 ----

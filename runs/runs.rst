@@ -189,3 +189,53 @@ without taps and macros.
      - 0 (router)
      - 10,578 um2
      - top-r2.rst
+   * - slice-r3
+     - slice
+     - detailed route, stopped after 22 iterations
+     - -247.4 ps (second global route)
+     - -18,151 ps
+     - -127.9 ps
+     - 0
+     - 585 (router, stalled)
+     -
+     - slice-r3.rst
+   * - slice-r4
+     - slice
+     - detailed route bounded to five iterations, extracted
+     - -300.1 ps
+     - -48,116 ps
+     - -92.5 ps (FF)
+     - 0
+     - 3,498 (router)
+     - 4,425 um2
+     - slice-r3.rst
+   * - signoff-slice-1
+     - slice
+     - full sign-off run, FAIL
+     - -298.6 ps
+     -
+     - -96.0 ps (FF)
+     -
+     - 264 (deck), 141 shorts (LVS)
+     - 4,425 um2
+     - signoff.rst
+   * - cov-top, cov-slice
+     - both
+     - sign-off coverage check, lines and branches 99.6% and 99.2% (top), 100% (slice)
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst
+   * - flat-1
+     - both
+     - flat timing at SS and FF, top-r2 with slice-r4
+     - -380.0 ps
+     - -316,930 ps
+     - -331.5 ps (SS)
+     -
+     -
+     -
+     - signoff.rst

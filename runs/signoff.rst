@@ -1,0 +1,118 @@
+Full sign-off runs and the project's checks
+===========================================
+
+The sign-off command ran on each level in full, both modes and every
+corner, with ``--record``, which writes its figures to ``runs/signoff.csv``.
+The slice's run (sign-off run signoff-slice-1) judged the routed slice of
+run slice-r4. The top's run (signoff-top-1) started once the slice's had
+ended, and judged the top of run top-r2 with the slice views of slice-r4.
+The project's own checks ran by hand, one make target at a time, on the
+same databases. ``make signoff``, which chains all of them from a clean
+checkout, was not run: it would have rebuilt the top on the routed slice's
+views, which this flow now reads, and that build takes longer than was
+available.
+
+Slice, signoff-slice-1
+----------------------
+
+``signoff run signoff/tre_slice.toml --record -j 6`` took 9.9 minutes::
+
+    SIGNOFF FAIL tre_slice (not signed off): 10 passed; failed: gatesim, equiv, rtl, placement, macros, grid, antenna, power, ir, corners, parasitics, record; open: structure, routing, drc, lvs, slack, clocks, electrical
+
+Every check in the failed list failed only because its pending row had
+nothing left under it, and those rows are now removed. A first attempt
+stopped in the netlist checks, since nine nets of the routed slice shared
+their names with their buffers; ``flow/final.tcl`` renames them now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - checks
+     - figure
+   * - routing
+     - routing, lvs
+     - 3,498 router violations, 851 shorts in the router's report, 141
+       shorted net groups traced from the GDS
+   * - layout rules
+     - drc
+     - 264 on M4 to M6 and V3 to V5 (spacing, bends, via spacing and width)
+   * - timing
+     - slack
+     - setup -298.6 ps at SS (1,449 endpoints), hold -96.0 ps at FF (530),
+       also at TT and in shift
+   * - clock
+     - clocks
+     - port register skew 98.0 ps at SS against 50 ps, clock slew 68.4 ps
+       at TT against 60 ps on 4 pins
+   * - electrical
+     - electrical
+     - 278 pins over the 320 ps slew limit at SS, worst 771 ps;
+       ``hin_valid`` and ``upd_valid`` meet logic without a buffer
+   * - structure
+     - structure
+     - 16 unread inputs (``upd_cmd[64]`` and up)
+
+Passed: lock, design, size, crossings, bench (15 runs on the netlists),
+coverage, mutants, exceptions, constrained, sdc.
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+     - result
+   * - floorplan and scan, routed top
+     - ``check_floorplan.tcl`` on top-r2
+     - passes: channels 6.05 um, keep-out blocked, pin sides, 7 top chains
+       of 2,613 and 554 flops
+   * - keep-out, routed top
+     - ``make keepout``
+     - passes; ``make keepout-bad`` fails on one M3 wire drawn into it
+   * - SLVT share, routed top
+     - ``scripts/vt_share.py``
+     - 3.57% of 63,640 cells, passes
+   * - scan shift, routed slice
+     - ``make SCAN_STAGE=final slice-scan-sim``
+     - passes, 3 chains
+   * - IR drop, top plus slice
+     - ``make ir-drop``
+     - fails: VDD 13.50 mV (top) + 32.40 mV (slice) = 6.56% of 0.70 V at
+       TT, VSS 11.10 + 15.40 mV = 3.79%, against 3%
+   * - flat timing
+     - ``make flat-timing``
+     - fails: func setup -380.0 ps at SS and -54.0 ps at FF, hold
+       -331.5 ps at SS and -274.9 ps at FF, shift hold -390.6 ps at SS and
+       -290.5 ps at FF
+   * - flat timing, bad input
+     - ``make flat-timing-bad``
+     - fails as it must: without the SPEF of ``u_slice5``, 26,718 of its
+       drivers have no parasitics
+   * - IR drop, bad input
+     - ``make ir-drop-bad``
+     - fails as it must, with the top fed from one bump a rail
+
+Flat timing
+-----------
+
+Flat timing reads both final netlists, the top's SPEF and the slice's SPEF
+once for each of the eight instances (``read_spef -path``). The worst paths
+cross the slice boundary::
+
+    flat_timing: FAIL SS func: setup WNS -380.0 ps, TNS -316929.9 ps, hold WNS -331.5 ps, TNS -383896.4 ps
+    flat_timing:      SS func across slices: setup -275.9 ps from u_slice7/upd_ready$_SDFFE_PN0P_/QN to slices_ready$_SDFF_PN0_/D
+    flat_timing:      SS func across slices: hold -331.5 ps from u_update_engine.g_slice[4].queue[0][17]$_DFFE_PP_/QN to u_slice4/u_table_update.command[17]$_DFF_P_/D
+    flat_timing: FAIL FF func: setup WNS -54.0 ps, TNS -2477.2 ps, hold WNS -274.9 ps, TNS -535642.2 ps
+
+The top of run top-r2 was built before the routed slice existed, so its
+tree delivers ``core_clk`` to the slice pins at the spine registers' own
+latency, and the slices' internal tree (370 ps mean at SS) comes on top.
+Paths from the spine into a slice then miss hold by about that amount, and
+paths out of a slice miss setup. The flow now reads the slice's views
+from the top's floorplan on, and the tree builder takes a block's
+insertion delay from the ``max_clock_tree_path`` of its view. That build
+has not been run, so whether it balances the spine to the slices is not
+known yet.
