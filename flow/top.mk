@@ -71,3 +71,11 @@ top-timing-bad:
 	@mkdir -p $(TOP)/logs
 	! BUILD_DIR=$(TOP) STAGE=$(TOP_TIMING_STAGE) IDEAL_CLOCKS=1 $(OPENROAD) -no_init -exit scripts/top_timing.tcl > $(TOP)/logs/timing_bad.log 2>&1
 	grep '^timing: FAIL' $(TOP)/logs/timing_bad.log
+
+# Timing repair on the routed top, with its own detailed route of the
+# changed nets, written to eco/ beside the routed database.
+.PHONY: top-eco
+top-eco: $(TOP)/final.odb $(TOP)/final.spef
+	@mkdir -p $(TOP)/eco $(TOP)/logs
+	DESIGN=tre_top BUILD_DIR=$(TOP) ECO_DIR=$(TOP)/eco $(OPENROAD) -no_init -exit flow/top/eco.tcl 2>&1 \
+	  | tee $(TOP)/logs/eco.log | $(PROGRESS)

@@ -67,7 +67,12 @@ the ``scan_en`` and ``scan_mode`` ports themselves (407 ps and 334 ps).
 Not done or not checked
 -----------------------
 
-- No timing repair was run on the routed top, so setup and hold still miss.
+- The routed repair stage (``flow/top/eco.tcl``, ``make top-eco``) ran on
+  this database with 6 threads. On the extracted wires it added 997 cells
+  and read setup +11.0 ps and hold +10.3 ps at SS and +5.0 ps at FF before
+  legalization, and marked 2,009 nets to route again. Its detailed route
+  had reached half of its first pass with 467 violations after 80 minutes
+  and was stopped, so it wrote no database and the figures above stand.
 - The slices are untimed here. Flat timing with the slices' final netlist
   and parasitics is the only timing across their boundary for this run.
 - The keep-out check (``make keepout``) passes on this database, and the
