@@ -239,3 +239,13 @@ without taps and macros.
      -
      -
      - signoff.rst
+   * - signoff-top-1
+     - top
+     - full sign-off run, FAIL
+     - -295.5 ps
+     -
+     - -369.0 ps (SS)
+     - 0
+     - 227 (deck), 1 short (LVS)
+     - 10,578 um2
+     - signoff.rst

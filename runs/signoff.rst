@@ -116,3 +116,62 @@ from the top's floorplan on, and the tree builder takes a block's
 insertion delay from the ``max_clock_tree_path`` of its view. That build
 has not been run, so whether it balances the spine to the slices is not
 known yet.
+
+Top, signoff-top-1
+------------------
+
+``signoff run signoff/tre_top.toml --record -j 6`` (patience 4) started
+after the slice's run had ended and took 38 minutes, most of it in the
+layout rule deck::
+
+    SIGNOFF FAIL tre_top (not signed off): 6 passed; failed: size, equiv, rtl, placement, grid, routing, antenna, corners, parasitics, sdc, constrained, exceptions, record; open: gatesim, structure, crossings, macros, power, ir, drc, lvs, slack, clocks, electrical, levels
+
+As for the slice, the failed list holds only pending rows with nothing
+left under them, now removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - checks
+     - figure
+   * - timing
+     - slack
+     - setup -295.5 ps at SS from ``u_slice7/upd_ready`` to
+       ``slices_ready``, scan output setup -221.8 ps, hold -369.0 ps at SS
+       from ``scan_in[14]`` into ``u_slice4`` (2,805 endpoints), in both
+       modes; the spine is not balanced to the slices' latency
+   * - electrical
+     - electrical
+     - 835 pins over the 320 ps slew limit at SS, worst 1,296 ps on the
+       ``scan_en`` tree; 3 outputs over 46 fF
+   * - clock
+     - clocks
+     - clock slew 82.7 ps at TT against 60 ps on 4 pins
+   * - layout rules
+     - drc, lvs
+     - 227 spacing, bend and via violations on M4 to M6, V4 and V5; one
+       short of VDD, VSS, ``hin_data[1018]`` and ``hin_data[1021]``
+   * - views
+     - macros
+     - the slice abstract that the top was built with differs from the
+       routed slice's in its 12 obstructions
+   * - crossings
+     - crossings
+     - 444 crossings without an entry in the configuration
+   * - gate-level simulation
+     - gatesim
+     - every test of the synthesized netlist stops on the assertion at
+       ``tre_rewrite.sv`` line 300 in a slice's RTL model
+   * - structure
+     - structure
+     - 6 unread AHB-Lite inputs
+   * - power
+     - power, ir
+     - cannot run: the specification's power table lists the SRAMs, which
+       lie in the slices and not in the top's layout
+   * - levels
+     - levels
+     - the slice's own run fails
+
+Passed: lock, design, bench (16 runs), coverage, mutants, goals.

@@ -81,6 +81,13 @@ timing figures are estimates.
 - The routed top was built on the slices' floorplan abstract. The flow now
   reads the routed slice's views from the top's floorplan on, and that
   build has not been run.
+- The full sign-off runs fail at both levels (signoff-slice-1,
+  signoff-top-1): routing and layout rules of the slice, timing, slew and
+  clock skew at both levels, crossings without entries, and gate-level
+  simulation of the top's netlist, which stops on an RTL assertion in the
+  slice model. The top's power and IR drop checks cannot run, because the
+  specification's power table for the top lists the SRAMs, which lie
+  inside the slices; that limit misstates the top and stays pending.
 - `make signoff` has not been run from a clean checkout. Its steps were run
   one by one, as recorded in [runs/signoff.rst](runs/signoff.rst).
 - Mutants: the sign-off draws catch 27 of 30 and 19 of 20 (top) and 27 of 30
