@@ -39,3 +39,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# reserved command bits
+[[allow]]
+what = "unread_input"
+names = ["upd_cmd[64]", "upd_cmd[65]", "upd_cmd[66]", "upd_cmd[67]", "upd_cmd[68]", "upd_cmd[69]", "upd_cmd[70]", "upd_cmd[71]", "upd_cmd[72]", "upd_cmd[73]", "upd_cmd[74]", "upd_cmd[75]", "upd_cmd[76]", "upd_cmd[77]", "upd_cmd[78]", "upd_cmd[79]"]
+reason = "bits 15:0 of command word 0 are reserved and must be zero"

@@ -57,3 +57,25 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# AHB-Lite fields that a word-only slave ignores
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "every access is taken as a 32-bit word access, and NONSEQ and SEQ start a transfer alike"
+
+# fabric and core clock crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["slices_ready", "u_cmd_cdc.acknowledge_toggle", "u_cmd_cdc.read_gray", "u_cmd_cdc.request_toggle", "u_cmd_cdc.u_write_gray.async_in"]
+reason = "status level, request and acknowledge toggles and Gray-coded FIFO pointers, two flops each"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n", "u_core_reset.stage2", "u_fab_reset.stage2"]
+reason = "reset pins into their domain's synchronizer, and each synchronized reset into the other domain's running flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_cdc.entry", "u_cmd_cdc.holding", "read_address"]
+reason = "FIFO words and held read address and data, loaded under enables from the synchronized pointer and toggles"
