@@ -32,7 +32,9 @@ help:
 	@echo "make slice-synth|slice-floorplan|slice-tap|slice-pdn|slice-scan|slice-place|slice-reports"
 	@echo "make slice-abstract   floorplan abstract of the slice, ahead of its routing"
 	@echo "make slice-cts        clock tree of the slice, setup and hold repair"
-	@echo "make slice-route      routed slice with fill, final.odb, final.def, final.spef (NUM_THREADS=8)"
+	@echo "make slice-grt        global route of the slice, setup repair"
+	@echo "make slice-route      routed slice with fill, route.odb and route.spef (NUM_THREADS=8)"
+	@echo "make slice-eco        repair on the routed slice, final.odb, final.def, final.spef"
 	@echo "make slice-gds        final.gds of the routed slice"
 	@echo "make slice-views      abstract, timing views at SS, TT and FF, netlist"
 	@echo "make slice-early      signoff --early on the placed slice"
@@ -98,15 +100,18 @@ $(eval $(call openroad_stage,tre_slice,route,flow/route.tcl,flow/route_reports.t
 $(SLICE)/route.spef: $(SLICE)/route.odb
 	@test -f $@
 
+# repair on the extracted wires, with a detailed route of the changed nets
+$(eval $(call openroad_stage,tre_slice,eco,flow/eco.tcl,flow/route_reports.tcl constraints/tre_slice.sdc $(SLICE)/route.odb $(SLICE)/route.spef))
+
 # final database, DEF and parasitics
-$(eval $(call openroad_stage,tre_slice,final,flow/final.tcl,$(SLICE)/route.odb))
+$(eval $(call openroad_stage,tre_slice,final,flow/final.tcl,$(SLICE)/eco.odb))
 $(SLICE)/final.def $(SLICE)/final.spef: $(SLICE)/final.odb
 	@test -f $@
 
 # slice stream-out
 $(SLICE)/gds.sha: scripts/gds.py flow/settings.tcl $(SLICE)/final.def FORCE
 	$(stamp)
-$(SLICE)/final.gds: TIME_FORMAT = gds: %e s, %M KB peak
+$(SLICE)/final.gds: private TIME_FORMAT = gds: %e s, %M KB peak
 $(SLICE)/final.gds: $(SLICE)/gds.sha
 	@mkdir -p $(SLICE)/logs
 	@echo "tre_slice: gds"
@@ -132,7 +137,7 @@ $(SLICE)/abstract/tre_slice.lef: $(SLICE)/abstract.sha
 	DESIGN=tre_slice BUILD_DIR=$(SLICE) $(OPENROAD) -no_init -exit flow/abstract.tcl 2>&1 | tee $(SLICE)/logs/abstract.log | $(PROGRESS)
 
 .PHONY: slice-synth slice-floorplan slice-tap slice-pdn slice-scan slice-place slice-reports slice-abstract slice-early clean-slice
-.PHONY: slice-cts slice-route slice-gds slice-views
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-gds slice-views
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-tap: $(SLICE)/tap.odb
@@ -142,7 +147,9 @@ slice-place: $(SLICE)/place.odb
 slice-reports: $(SLICE)/reports/place.txt
 slice-abstract: $(SLICE)/abstract/tre_slice.lef
 slice-cts: $(SLICE)/cts.odb
-slice-route: $(SLICE)/final.odb
+slice-grt: $(SLICE)/grt.odb
+slice-route: $(SLICE)/route.odb
+slice-eco: $(SLICE)/final.odb
 slice-gds: $(SLICE)/final.gds
 slice-views: $(SLICE)/views/tre_slice.lef
 

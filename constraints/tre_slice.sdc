@@ -19,9 +19,12 @@ if {$SIGNOFF_MODE eq "shift"} {
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Hold scan_en high in shift mode, so that every scan flop takes its scan
-# input and every clock gate passes the clock.
+# input and every clock gate passes the clock, and low in functional mode,
+# as the top holds it.
 if {$SIGNOFF_MODE eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # derate for variation

@@ -6,7 +6,7 @@ by reviewers who had no part in it. Each finding below was shown on a
 concrete case. The plan was fixed as the table says, and each finding names
 the bench run or flow run that covers it. Bench runs are named by their
 ``+test`` argument. A second review of the plan added findings S1 to S5,
-and the project's own work added P1.
+and the project's own work added P1 and P2.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +158,12 @@ and the project's own work added P1.
      - None in hardware: the hashes are part of the interface. The TEID
        allocator is asked to scramble the TEIDs it hands out.
      - install simulation recorded in the specification
+   * - P2
+     - A slice core sized as macros plus cells over 0.52 leaves only the
+       rows beside the macros' halos for the cells, which then start at
+       60.6% of the rows and reach 82% after the tree and hold repair. Its
+       detailed route stalled near 600 violations (runs slice-r3, slice-r4).
+     - serious
+     - The 52% is counted over the rows that remain beside the macros and
+       their halos, which widens the slice by 5.8 um and the top with it.
+     - floorplan check (starting utilization of the rows); run slice-r5

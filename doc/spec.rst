@@ -416,18 +416,18 @@ ends about 5 um west of the keep-out.
    * - dimension
      - derivation
      - value
-   * - slice core area
-     - 8,298 um2 of macros + 3,619 um2 of cells after the scan swap / 0.52
-     - 15,259 um2
+   * - slice rows
+     - 3,619 um2 of cells after the scan swap / 0.52
+     - 6,967 um2 (6,960 needed)
    * - slice core height
      - two 84 um SRAMs stacked, on the M4 track grid
      - 170.64 um
    * - slice core width
-     - core area / height
-     - 89.42 um
+     - rows beside the 8,298 um2 of macros and their halos / height
+     - 95.26 um
    * - slice die
      - core and a 1.08 um margin
-     - 91.58 x 174.96 um
+     - 97.42 x 174.96 um
    * - top width
      - 4 slices, 3 channels of 6.05 um, east strip 28 um, edge clearance
      - 416.66 um
@@ -439,11 +439,15 @@ The values are those of runs slice-p2 and top-p2. The plan's first estimate
 was 86 x 172 um for a slice and 395 x 388 um for the top; the slice's cell
 area came out larger, so the top is wider.
 
-The slice starts at 52% utilization, counted on the netlist after the scan
-swap (SDFHx1 is 0.365 um2 against 0.292 for DFFHQNx1). Hold buffers at the
-1,392 SRAM inputs (50 ps of hold each) and the clock tree come later and
-take up to 8 points. The height fits two session SRAMs stacked, so the
-width follows from the area.
+The slice starts at 52% utilization of its rows, counted on the netlist
+after the scan swap (SDFHx1 is 0.365 um2 against 0.292 for DFFHQNx1). The
+rows are those left beside the macros and their 1.08 um halos, so the
+width is found in two passes: the first floorplan measures the rows at the
+width that the core area less the macros would give, and the second adds
+the rows still missing. Hold buffers at the 1,392 SRAM inputs (50 ps of
+hold each), the clock tree and repair come later and take the rows to
+about 69%. The height fits two session SRAMs stacked, so the width follows
+from the area.
 
 In the slice, the four session ways stand in two stacks along the west
 and east edges (west stack MY, east stack R0), with their pins facing the

@@ -357,6 +357,11 @@ unset_dont_use [get_lib_cells */$hold_cells]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
 repair_timing -setup -setup_margin $setup_margin -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+
+# Repair the scan paths' hold in shift mode, where scan_en is high.
+read_constraints shift
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+read_constraints func
 set_dont_use [get_lib_cells */$hold_cells]
 report_slack "after hold repair"
 

@@ -67,16 +67,12 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair at global route. Setup is repaired only by threshold-voltage
-# swaps and same-footprint sizing: with buffers, clones and larger cells
-# the rows, at 81% after the tree, spread by legalization (HPWL +16%), and
-# the second global route overflowed by 24,431 at the column's foot. Hold
-# waits for the extracted wires: on global routes a few short clock nets
-# to the SRAMs read 50 fF, hold read -68.8 ps against -1.4 ps after the
-# tree, and 900 delay cells spread the rows by 15% again.
+# Repair at global route. Hold waits for the extracted wires: on global
+# routes a few short clock nets to the SRAMs read 50 fF, and hold read
+# -68.8 ps against -1.4 ps after the tree.
 repair_design
 detailed_placement -max_displacement $hold_displacement
-repair_timing -setup -sequence vt_swap,sizeup_match -setup_margin $setup_margin -max_passes 10
+repair_timing -setup -setup_margin $setup_margin -max_passes 10
 foreach inst $tree_cells {
   $inst setDoNotTouch 0
 }

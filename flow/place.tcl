@@ -22,6 +22,7 @@ source flow/stitch.tcl
 # buffer scan_en by place
 source flow/fanout.tcl
 buffer_tree scan_en
+buffer_logic_inputs scan_en
 
 # split tie fanout
 repair_tie_fanout -separation 1.0 [join $tie_low /]

@@ -34,10 +34,11 @@ check_supply
 
 # Route in detail, on the layers that set_routing_layers gave (this
 # OpenROAD refuses -bottom_routing_layer here, DRT-0509). The router's
-# iterations are bounded: on this slice they fell from 24,697 violations
-# to about 600 in 24 iterations and then stalled at 5 to 10 minutes each.
-set detail_route_iterations 4
-puts "route: detailed route on $threads threads, $detail_route_iterations iterations at most"
+# iterations are bounded, since on rows at 82% they fell from 24,697
+# violations to about 600 in 24 iterations and then stalled at 5 to 10
+# minutes each.
+set detail_route_iterations 19
+puts "route: detailed route on $threads threads, [expr {$detail_route_iterations + 1}] iterations at most"
 detailed_route -droute_end_iter $detail_route_iterations -output_drc $report_dir/route_drc.rpt -verbose 1
 set handle [open $report_dir/route_drc.rpt]
 set violations [regexp -all {violation type:} [read $handle]]

@@ -85,6 +85,8 @@ set place_max_density 0.85
 set tree_leaf_buffer BUFx4f_ASAP7_75t_[lindex $vt_flavours 0]
 set tree_trunk_buffer BUFx12f_ASAP7_75t_[lindex $vt_flavours 0]
 set tree_fanout 24
+set port_buffer BUFx2_ASAP7_75t_[lindex $vt_flavours 0]
+set register_pattern {^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)}
 
 # Clock tree on the first flavour. Clock wires are estimated as M5, which
 # has about a third of the resistance of the platform's clock estimate.

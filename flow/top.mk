@@ -48,7 +48,7 @@ top-route: $(TOP)/route.odb
 # The slice's GDS comes from its own flow, which this target never starts.
 $(TOP)/gds.sha: scripts/gds.py flow/settings.tcl $(TOP_FLOW) $(TOP)/final.def $(SLICE)/final.gds FORCE
 	$(stamp)
-$(TOP)/final.gds: TIME_FORMAT = gds: %e s, %M KB peak
+$(TOP)/final.gds: private TIME_FORMAT = gds: %e s, %M KB peak
 $(TOP)/final.gds: $(TOP)/gds.sha
 	@mkdir -p $(TOP)/logs
 	@echo "tre_top: gds"

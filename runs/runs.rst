@@ -249,3 +249,13 @@ without taps and macros.
      - 227 (deck), 1 short (LVS)
      - 10,578 um2
      - signoff.rst
+   * - slice-r5
+     - slice
+     - rows at 52%, routed, repaired on the extracted wires, routed again
+     - -82.9 ps
+     - -1,057 ps
+     - -5.4 ps (FF)
+     - 0
+     - 0 (router)
+     - 4,490 um2
+     - slice-r5.rst

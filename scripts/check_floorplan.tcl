@@ -207,14 +207,17 @@ if {$level eq "tre_slice"} {
         set cell_area [expr {$cell_area + $area}]
       }
     }
-    set core [$start_block getCoreArea]
-    set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
-    set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+    set row_area 0.0
+    foreach row [$start_block getRows] {
+      set box [$row getBBox]
+      set row_area [expr {$row_area + [$box dx] * double([$box dy]) / ($dbu * $dbu)}]
+    }
+    set utilization [expr {100.0 * $cell_area / $row_area}]
     if {abs($utilization - 52.0) > 2.0} {
-      fail [format "starting utilization %.1f%%, target 52%%" $utilization]
+      fail [format "starting utilization %.1f%% of the rows, target 52%%" $utilization]
     } else {
-      pass [format "starting utilization %.1f%% (cells %.0f um2, core %.0f um2, macros %.0f um2)" \
-        $utilization $cell_area $core_area $macro_area]
+      pass [format "starting utilization %.1f%% of the rows (cells %.0f um2, rows %.0f um2, macros %.0f um2)" \
+        $utilization $cell_area $row_area $macro_area]
     }
   } else {
     fail "START_ODB not given, starting utilization not checked"

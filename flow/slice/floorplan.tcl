@@ -76,31 +76,10 @@ set template_height [ord::dbu_to_microns [[$template getMaster] getHeight]]
 
 # The core holds two ways stacked with two halos between them, in steps
 # of 2.16 um, where rows (0.27 um) and M4 tracks (0.048 um) meet, so that
-# both stacks sit on the tracks flush with the core. The width follows
-# from the area at the starting utilization.
+# both stacks sit on the tracks flush with the core.
 set track_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]
 set height_step [expr {[ord::dbu_to_microns [lcm [ord::microns_to_dbu $row_height] [ord::microns_to_dbu $track_pitch]]]}]
-set core_area [expr {$macro_area + $std_area / $target_utilization}]
 set core_height [expr {ceil((2 * $way_height + 2 * $macro_halo) / $height_step) * $height_step}]
-set core_width [expr {ceil($core_area / $core_height / (2 * $site_width)) * 2 * $site_width}]
-
-# Keep the centre column wide enough for the template with its halos and
-# 2 um of rows on both sides.
-set centre_width [expr {$template_width + 4 * $macro_halo + 4.0}]
-set least_width [expr {ceil((2 * $way_width + $centre_width) / (2 * $site_width)) * 2 * $site_width}]
-if {$core_width < $least_width} {
-  puts [format "floorplan: %.2f um from the area is too narrow for the macros, taking %.2f um" $core_width $least_width]
-  set core_width $least_width
-}
-set die_width [expr {$core_width + 2 * $die_margin_x}]
-set die_height [expr {$core_height + 2 * $die_margin_y}]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
-
-# make die, rows and tracks
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $die_margin_x $die_margin_y [expr {$die_margin_x + $core_width}] [expr {$die_margin_y + $core_height}]]
-source $kit_dir/openRoad/make_tracks.tcl
 set core_x $die_margin_x
 set core_y $die_margin_y
 
@@ -123,45 +102,98 @@ proc place_on_grid {inst x y orient} {
   }
   set y [expr {$::core_y + $best * $::row_height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-  puts [format "floorplan: %-30s %-20s %-2s at %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] $orient $x $y]
+  return [format "%-30s %-20s %-2s at %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] $orient $x $y]
 }
 
-# Stand the ways in two stacks on the west and east edges, mirrored in the
-# west, so that all their pins face the centre column.
-set west_x $core_x
-set east_x [expr {$core_x + $core_width - $way_width}]
-set top_y [expr {$core_y + $core_height - $way_height}]
-place_on_grid [lindex $ways 0] $west_x $core_y MY
-place_on_grid [lindex $ways 1] $west_x $top_y MY
-place_on_grid [lindex $ways 2] $east_x $core_y R0
-place_on_grid [lindex $ways 3] $east_x $top_y R0
+# Make the die and rows for a core width, place the macros and cut the rows
+# under their halos. The ways stand in two stacks on the west and east
+# edges, mirrored in the west, so that all their pins face the centre
+# column. The template is centred at the north end, and the regfiles stand
+# back to back under it, the west pair facing the west ways' logic and the
+# east pair the east ways' logic. Returns the row area in um2.
+proc build_floorplan {core_width} {
+  global die_margin_x die_margin_y core_x core_y core_height macro_halo site kit_dir
+  global ways regfiles template way_width way_height regfile_width regfile_height template_width template_height
+  set die_width [expr {$core_width + 2 * $die_margin_x}]
+  set die_height [expr {$core_height + 2 * $die_margin_y}]
+  initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+  source $kit_dir/openRoad/make_tracks.tcl
+  foreach inst [concat $ways $regfiles [list $template]] {
+    $inst setPlacementStatus NONE
+  }
+  set ::placements {}
+  set west_x $core_x
+  set east_x [expr {$core_x + $core_width - $way_width}]
+  set top_y [expr {$core_y + $core_height - $way_height}]
+  lappend ::placements [place_on_grid [lindex $ways 0] $west_x $core_y MY]
+  lappend ::placements [place_on_grid [lindex $ways 1] $west_x $top_y MY]
+  lappend ::placements [place_on_grid [lindex $ways 2] $east_x $core_y R0]
+  lappend ::placements [place_on_grid [lindex $ways 3] $east_x $top_y R0]
+  set middle_x [expr {$core_x + $core_width / 2.0}]
+  set template_y [expr {$core_y + $core_height - $template_height}]
+  lappend ::placements [place_on_grid $template [expr {$middle_x - $template_width / 2.0}] $template_y R0]
+  set regfile_top [expr {$template_y - 2 * $macro_halo}]
+  set upper_y [expr {$regfile_top - $regfile_height}]
+  set lower_y [expr {$upper_y - 2 * $macro_halo - $regfile_height}]
+  set west_regfile_x [expr {$middle_x - $macro_halo - $regfile_width}]
+  set east_regfile_x [expr {$middle_x + $macro_halo}]
+  lappend ::placements [place_on_grid [lindex $regfiles 0] $west_regfile_x $lower_y R0]
+  lappend ::placements [place_on_grid [lindex $regfiles 1] $west_regfile_x $upper_y R0]
+  lappend ::placements [place_on_grid [lindex $regfiles 2] $east_regfile_x $lower_y MY]
+  lappend ::placements [place_on_grid [lindex $regfiles 3] $east_regfile_x $upper_y MY]
 
-# centre template at north end
+  # Cut twice. Where the halos of the template and a regfile overlap, one
+  # pass leaves row pieces under the template.
+  cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+  cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+  set row_area 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+  }
+  return $row_area
+}
+
+# Size the core so that the cells take the starting utilization of the
+# rows that remain beside the macros and their halos. The width starts from
+# the core area less the macros and grows by the rows still missing, since
+# the halos take about the same area at any width. Keep the centre column
+# wide enough for the template with its halos and 2 um of rows on both
+# sides.
+set wanted_rows [expr {$std_area / $target_utilization}]
+set core_width [expr {ceil(($macro_area + $wanted_rows) / $core_height / (2 * $site_width)) * 2 * $site_width}]
+set centre_width [expr {$template_width + 4 * $macro_halo + 4.0}]
+set least_width [expr {ceil((2 * $way_width + $centre_width) / (2 * $site_width)) * 2 * $site_width}]
+set core_width [tcl::mathfunc::max $core_width $least_width]
+for {set pass 1} {1} {incr pass} {
+  set row_area [build_floorplan $core_width]
+  puts [format "floorplan: pass %d, core width %.3f um, rows %.0f um2, cells %.1f%% of the rows" \
+    $pass $core_width $row_area [expr {100.0 * $std_area / $row_area}]]
+  if {$row_area >= $wanted_rows} {
+    break
+  }
+  if {$pass == 4} {
+    error "floorplan: rows still short of [format %.0f $wanted_rows] um2 after $pass passes"
+  }
+  set missing [expr {($wanted_rows - $row_area) / $core_height}]
+  set core_width [expr {$core_width + ceil($missing / (2 * $site_width)) * 2 * $site_width}]
+}
+foreach line $placements {
+  puts "floorplan: $line"
+}
 set middle_x [expr {$core_x + $core_width / 2.0}]
-set template_y [expr {$core_y + $core_height - $template_height}]
-place_on_grid $template [expr {$middle_x - $template_width / 2.0}] $template_y R0
-
-# Put the regfiles back to back under the template, which is about the
-# middle of the column. The west pair faces the west ways' logic and the
-# east pair the east ways' logic.
-set regfile_top [expr {$template_y - 2 * $macro_halo}]
-set upper_y [expr {$regfile_top - $regfile_height}]
-set lower_y [expr {$upper_y - 2 * $macro_halo - $regfile_height}]
-set west_regfile_x [expr {$middle_x - $macro_halo - $regfile_width}]
-set east_regfile_x [expr {$middle_x + $macro_halo}]
-place_on_grid [lindex $regfiles 0] $west_regfile_x $lower_y R0
-place_on_grid [lindex $regfiles 1] $west_regfile_x $upper_y R0
-place_on_grid [lindex $regfiles 2] $east_regfile_x $lower_y MY
-place_on_grid [lindex $regfiles 3] $east_regfile_x $upper_y MY
+set core_area [expr {$core_width * $core_height}]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, %.1f%% of the core less macros" $core_width $core_height \
+  [expr {$core_width + 2 * $die_margin_x}] [expr {$core_height + 2 * $die_margin_y}] \
+  [expr {100.0 * $std_area / ($core_area - $macro_area)}]]
 
 # fix macros
 foreach inst [concat $ways $regfiles $templates] {
   $inst setPlacementStatus FIRM
 }
 check_macros
-
-# cut rows under the halos
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Put every pin on the south edge: links in on the west half, links out on
 # the east half, updates, clock, reset and scan in the middle. Each group

@@ -45,6 +45,7 @@ if {$slice_timed} {
 # buffer scan_en by place
 source flow/fanout.tcl
 buffer_tree scan_en
+buffer_logic_inputs scan_en
 
 # repair slew, capacitance and wire length
 puts "place: repair design"

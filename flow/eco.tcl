@@ -1,0 +1,169 @@
+# Routed timing repair
+
+set stage_name eco
+source flow/common.tcl
+
+# read kit views at SS and FF, the routed slice and its extracted wires
+read_lef $tech_lef
+foreach path [concat $cell_lefs $macro_lefs] {
+  read_lef $path
+}
+define_corners ss ff
+foreach corner {ss ff} {
+  foreach path [concat [kit_liberty [string toupper $corner] $vt_flavours] $macro_libs] {
+    read_liberty -corner $corner $path
+  }
+}
+read_db $build_dir/route.odb
+foreach scene {ss ff} {
+  read_spef -corner $scene $build_dir/route.spef
+}
+puts "eco: read $build_dir/route.odb and route.spef at SS and FF"
+set ::clock_tree_built 1
+read_constraints func
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_route_layer-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_layer_adjustment
+set_dont_use $dont_use
+
+# print slack at SS and FF
+proc report_corners {step} {
+  set setup [sta::worst_slack_scene [sta::find_scene ss] max]
+  set tns [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]
+  set hold [tcl::mathfunc::min [sta::worst_slack_scene [sta::find_scene ss] min] [sta::worst_slack_scene [sta::find_scene ff] min]]
+  puts [format "eco: %s: setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps" $step \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
+}
+report_corners "routed"
+
+# Note each net's pins and where they lie, to find the nets that repair
+# and legalization touch.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set entry {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entry [$inst getName]/[[$iterm getMTerm] getName] {*}[$inst getLocation] [[$inst getMaster] getName]
+    }
+    dict set pins [$net getName] [lsort $entry]
+  }
+  return $pins
+}
+
+# take out the fill, and hold the tree buffers
+remove_fillers
+set before [net_pins]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set tree_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+      lappend tree_cells [$iterm getInst]
+    }
+  }
+}
+
+# Repair slew and setup, then hold in both modes with the kit's delay
+# cells, and setup once more. Shift mode holds scan_en high, so only there
+# do the scan paths get their hold buffers.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_passes 10
+report_corners "setup repaired"
+unset_dont_use [get_lib_cells */$hold_cells]
+foreach mode {func shift} {
+  read_constraints $mode
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+}
+set_dont_use [get_lib_cells */$hold_cells]
+read_constraints func
+repair_timing -setup -setup_margin $setup_margin -max_passes 10
+report_corners "repaired"
+
+# Legalize only new and resized cells; the others are locked, so that
+# their wires stay.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement $hold_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $tree_cells {
+  $inst setDoNotTouch 0
+}
+check_placement
+
+# Route globally again the nets whose pins changed or moved. Then take the
+# wires off every net and route them all in detail from the guides: routing
+# only the changed nets stopped in the router's third pass on a scan pin of
+# an untouched flop that had no access point left (DRT-1231).
+set after [net_pins]
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets changed"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# fill and route in detail
+filler_placement $fill_cells
+check_placement
+global_connect
+check_supply
+set detail_route_iterations 19
+puts "eco: detailed route on $threads threads"
+detailed_route -droute_end_iter $detail_route_iterations -output_drc $report_dir/eco_drc.rpt -verbose 1
+set handle [open $report_dir/eco_drc.rpt]
+set violations [regexp -all {violation type:} [read $handle]]
+close $handle
+puts "eco: $violations router violations"
+check_placement
+global_connect
+check_supply
+check_constraints func
+
+write_db $build_dir/eco.odb
+puts "eco: wrote $build_dir/eco.odb"
+
+# extract and report as after routing
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/eco.spef
+foreach scene {ss ff} {
+  read_spef -corner $scene $build_dir/eco.spef
+}
+set report_stage eco
+source flow/route_reports.tcl

@@ -114,7 +114,8 @@ the routing stages were run with 8 (slice) and 6 (top).
 
 | target | result |
 |---|---|
-| `make slice-route` | routed slice with fill, `final.odb`, `final.def`, `final.spef` |
+| `make slice-route` | routed slice with fill, `route.odb`, `route.spef` |
+| `make slice-eco` | repair on the routed slice, `final.odb`, `final.def`, `final.spef` |
 | `make slice-gds`, `make slice-views` | slice GDS; LEF abstract, Liberty at SS, TT and FF, netlist |
 | `make top-route`, `make top-gds` | routed top and its GDS with the slice GDS merged in |
 | `make top-timing` | top timing at SS and FF in both modes, one corner a session |
