@@ -105,6 +105,15 @@ module tre_tb;
   logic core_rst_n = 1'b0;
   logic fab_rst_n = 1'b0;
 
+  // The slices' assertions are guarded by a reset flop of their own, three
+  // plain flops from the pin, which powers up at random in gate-level runs.
+  // Hold them off until the power-up reset has reached that flop.
+  initial begin
+    $assertoff;
+    repeat (4) @(posedge core_clk);
+    $asserton;
+  end
+
   // ingress and egress
   logic ing_valid = 1'b0;
   logic ing_ready;
