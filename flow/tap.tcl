@@ -8,8 +8,10 @@ set master [[ord::get_db] findMaster $tap_cell]
 set tap_width [$master getWidth]
 set reach [ord::microns_to_dbu $tap_distance]
 
-# place end and checkerboard taps
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+# Place end and checkerboard taps, with the floorplan's halo. With its own
+# default, tapcell cut the rows round the macros again and took 600 um2.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # collect taps by row
 set taps_by_y {}
