@@ -88,18 +88,57 @@ foreach corner {ss ff} {
 # Compare the slices with the spine registers. A slice's registers are
 # clocked its internal latency after its pin; until the slice views give
 # that latency, the offset holds only the top's part.
-set slice_offsets {}
-foreach slice [get_cells -filter "ref_name == $slice_master"] {
-  set pin [get_pins [get_full_name $slice]/core_clk]
-  set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk]
-  set ss_time [sta::time_sta_ui [dict get $arrival ss]]
-  set ff_time [sta::time_sta_ui [dict get $arrival ff]]
-  set offset [expr {$ss_time + $slice_clock_latency - [dict get $register_mean core_clk ss]}]
-  lappend slice_offsets $offset
-  puts [format "cts: %s at %.1f ps SS, %.1f ps FF, its registers %+.1f ps from the spine's mean at SS" \
-    [get_full_name $pin] $ss_time $ff_time $offset]
+proc slice_offsets {} {
+  sta::worst_slack_cmd max
+  set offsets {}
+  foreach slice [get_cells -filter "ref_name == $::slice_master"] {
+    set pin [get_pins [get_full_name $slice]/core_clk]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk]
+    set ss_time [sta::time_sta_ui [dict get $arrival ss]]
+    set ff_time [sta::time_sta_ui [dict get $arrival ff]]
+    set offset [expr {$ss_time + $::slice_clock_latency - [dict get $::register_mean core_clk ss]}]
+    dict set offsets [get_full_name $slice] $offset
+    puts [format "cts: %s at %.1f ps SS, %.1f ps FF, its registers %+.1f ps from the spine's mean at SS" \
+      [get_full_name $pin] $ss_time $ff_time $offset]
+  }
+  return $offsets
 }
-set worst_offset [tcl::mathfunc::max {*}[lmap value $slice_offsets {expr {abs($value)}}]]
+set offsets [slice_offsets]
+
+# Delay the clock of a slice that is early by more than the limit, a tree
+# buffer at a time in front of its pin.
+if {$slice_timed} {
+  set master [[ord::get_db] findMaster [lindex $clock_buffers 1]]
+  for {set round 1} {$round <= 6} {incr round} {
+    set added 0
+    dict for {slice offset} $offsets {
+      if {$offset >= -$slice_offset_limit} {
+        continue
+      }
+      set iterm [[$block findInst $slice] findITerm core_clk]
+      set net [$iterm getNet]
+      set name "slice_delay_${round}_[regsub -all {[^A-Za-z0-9]} $slice _]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_clk]
+      $output setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $output
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      lassign [$iterm getAvgXY] found x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    if {!$added} {
+      break
+    }
+    estimate_parasitics -placement
+    puts "cts: round $round, $added slices delayed by a buffer"
+    set offsets [slice_offsets]
+  }
+}
+set worst_offset [tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]]
 if {$slice_timed && $worst_offset > $slice_offset_limit} {
   error [format "cts: slice registers up to %.1f ps off the spine's, above %d ps" $worst_offset $slice_offset_limit]
 }
