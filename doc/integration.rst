@@ -14,7 +14,7 @@ Block
    * - item
      - value
    * - outline
-     - 416.66 x 394.47 um (run top-p2), near square
+     - 439.34 x 394.47 um (run top-r3), near square
    * - keep-out
      - 25 x 25 um at the northeast corner for the die's process and thermal
        monitor: no cells and no routing on M1 to M7

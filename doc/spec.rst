@@ -398,12 +398,12 @@ by one commit token, so a header never sees half of an address.
 Floorplan
 ---------
 
-The top is near square, 416.7 x 394.5 um. The slices stand in two rows of
+The top is near square, 439.3 x 394.5 um. The slices stand in two rows of
 four, north and south of a horizontal spine 40 um tall that runs from the
 ingress pins on the west edge to an east strip 28 um wide. Data flows west
 to east along the spine. The upper row is placed R0 and the lower row MX,
 so every slice has its pins on the edge that faces the spine. Channels
-between slices in a row are 6 um wide and hold no cells. The east strip
+between slices in a row are 5.83 um wide and hold no cells. The east strip
 holds the egress buffer beside the egress pins at the spine's height, the
 AHB-Lite slave and the CDC at its south end beside the AHB-Lite pins, and a
 25 x 25 um keep-out at the northeast corner for the die's process and
@@ -429,13 +429,13 @@ ends about 5 um west of the keep-out.
      - core and a 1.08 um margin
      - 97.42 x 174.96 um
    * - top width
-     - 4 slices, 3 channels of 6.05 um, east strip 28 um, edge clearance
-     - 416.66 um
+     - 4 slices, 3 channels of 5.83 um, east strip 28 um, edge clearance
+     - 439.34 um
    * - top height
      - 2 slices, spine 40 um, edge clearance
      - 394.47 um
 
-The values are those of runs slice-p2 and top-p2. The plan's first estimate
+The values are those of runs slice-r6 and top-r3. The plan's first estimate
 was 86 x 172 um for a slice and 395 x 388 um for the top; the slice's cell
 area came out larger, so the top is wider.
 

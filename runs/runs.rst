@@ -259,3 +259,13 @@ without taps and macros.
      - 0 (router)
      - 4,490 um2
      - slice-r5.rst
+   * - slice-r6
+     - slice
+     - as slice-r5, taps with the floorplan's halo
+     - -165.1 ps
+     - -13,219 ps
+     - +0.9 ps (FF)
+     - 0
+     - 0 (router)
+     - 4,494 um2
+     - slice-r5.rst

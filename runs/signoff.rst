@@ -175,3 +175,55 @@ left under them, now removed.
      - the slice's own run fails
 
 Passed: lock, design, bench (16 runs), coverage, mutants, goals.
+
+Surviving mutants
+-----------------
+
+The sign-off mutation check passes at both levels (slice 90% and 90%,
+top 90% and 95% of the draws caught), and its survivors were traced for a
+better test. Each mutant was applied by hand to a copy of the RTL, and all
+twelve bench runs were traced cycle by cycle at the slice ports
+(``upd_*``, ``hout_*``) and the top ports (egress, AHB-Lite) against the
+unchanged RTL. No trace differed, and no mutant was proved equivalent by a
+tool, so the reasons below rest on these traces and on reading the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - why no test catches it
+   * - slice 19
+     - ``read_epoch`` loads on every cycle
+     - the value only reaches the regfile's write pins while their write
+       enable is low, or equals the one loaded the edge before
+   * - slice 23
+     - a found ``DELETE`` also writes a zero sequence record
+     - the freed place is rewritten whole before any header reads it;
+       ``upd_done`` comes two cycles later, within the 64 cycles that the
+       interface allows a command
+   * - slice 30
+     - one bit of way 2's write mask inverted
+     - the wrongly enabled field is written with its stored value, read one
+       edge earlier with forwarding (12,750 writes checked, no difference)
+   * - slice 101
+     - a moving install reports OK instead of OK_MOVED at the slice
+     - the top counts both as OK and logs only failures
+   * - slice 109, top 21
+     - a zero field of the session entry
+     - nothing reads the field
+   * - top 2
+     - slice 4's failure log keeps its record one command longer
+     - the record is rewritten before it can be shifted out while a
+       command is live
+   * - top 7
+     - slice 0's realign shift off by 20 bytes
+     - the shifted bytes are never inside the window (IPv4 in to IPv6 out
+       fills it; IPv6 in leaves no inner bytes)
+   * - top 93
+     - slice 4's ``displace`` stuck at 1
+     - the loads that it allows are read only after a decision that
+       reloads them
+
+A test for slice 23 would have to fix the RTL's own cycle count, which
+the specification leaves free, so none was written.

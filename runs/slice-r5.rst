@@ -1,5 +1,5 @@
-Slice on rows at 52%, run slice-r5
-==================================
+Slice on rows at 52%, runs slice-r5 and slice-r6
+=================================================
 
 Runs slice-r3 and slice-r4 showed that the slice's detailed route does not
 converge: its violations stalled near 600 (slice-r3), and the bounded route
@@ -111,3 +111,44 @@ Not done or not checked
   bounds at 50 ps.
 - The second repair round that the remaining setup miss calls for was not
   run, because the top had to be built on these views.
+
+Run slice-r6
+------------
+
+The slice was rebuilt from the tap stage with the floorplan's halo given
+to ``tapcell``, on 8 threads up to detailed routing and 14 for the repair
+stage. Two trials on the way were dropped:
+
+- Leaf clusters of at most 30 um (``-sink_clustering_max_diameter 30``),
+  meant for the clock slew of 100 ps at TT on leaves that stretch along
+  the columns beside the template (sign-off run signoff-slice-2 on
+  slice-r5), built a tree of 439 buffers with leaves of up to 30 sinks.
+  Global routes read setup -115.2 ps and hold -81.4 ps after repair,
+  against -46.3 ps and -42.6 ps in slice-r5, so the tree was built as
+  before.
+- Repair margins of 40 ps for setup and 12 ps for hold on the routed
+  wires added 2,767 cells and 2,744 hold cells, and the new route then
+  read setup -513.6 ps at SS: an ``AND3x1`` drove a repeater 82 fF away
+  with 914 ps of slew. The repair stage keeps the flow's margins.
+
+::
+
+    tap: 1073 rows, 2341 taps
+    reports: cts 26644 cells, 1000 clock buffers, 3488 hold buffers, cell area 4409 um2, 63.3% of the rows
+    grt: after repair: setup WNS -45.2 ps, TNS -279.1 ps at SS, hold WNS -65.6 ps
+    reports: route func SS: setup WNS -83.8 ps, TNS -2711.7 ps, hold WNS -76.8 ps, TNS -1070.0 ps
+    reports: route 0 router violations
+    eco: repaired: setup WNS 10.2 ps, TNS 0.0 ps at SS, hold WNS 5.0 ps
+    reports: eco func SS: setup WNS -165.1 ps, TNS -13218.5 ps, hold WNS 13.8 ps, TNS 0.0 ps
+    reports: eco func FF: setup WNS 193.5 ps, TNS 0.0 ps, hold WNS 0.9 ps, TNS 0.0 ps
+    reports: eco register SS arrival 329.9 to 436.0 ps, mean 346.0 ps, skew 106.1 ps
+    reports: eco 0 router violations
+    reports: eco 27456 cells, 1000 clock buffers, 4240 hold buffers, 29161 fill, cell area 4494 um2, 64.5% of the rows
+
+Hold is met at every corner, and the route is clean, but setup misses by
+165.1 ps at SS, on the session SRAMs' write data. The update logic in the
+centre column drives the four ways at the core's edges, and small gates
+(an ``AO21x1`` on 31.9 fF, 370 ps of slew) drive those nets once they are
+routed again in full. The repair met them on the wires before that route
+(+10.2 ps). The top is built on this slice.
+
