@@ -176,6 +176,41 @@ left under them, now removed.
 
 Passed: lock, design, bench (16 runs), coverage, mutants, goals.
 
+Slice, signoff-slice-2 to signoff-slice-4
+-----------------------------------------
+
+``signoff run signoff/tre_slice.toml --record`` ran on the slice of run
+slice-r5 (signoff-slice-2, 6 jobs) and on the slice of run slice-r6
+(signoff-slice-3, 4 jobs), and once more on slice-r6 after its stale
+pending rows were removed (signoff-slice-4, 2 jobs, 26 minutes)::
+
+    SIGNOFF OPEN tre_slice (not signed off): 25 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - signoff-slice-2 (slice-r5)
+     - signoff-slice-4 (slice-r6)
+   * - slack
+     - setup -81.2 ps (50 endpoints), hold -7.3 ps at FF (14)
+     - setup -163.5 ps (198 endpoints), hold met
+   * - clocks
+     - clock slew 100.5 ps at TT on 55 pins
+     - pass
+   * - electrical
+     - 23 slew pins, worst 374 ps
+     - 67 slew pins, worst 745 ps
+   * - routing, drc, lvs
+     - pass
+     - pass
+
+Both runs passed lock, design, size, structure, crossings, equiv, rtl,
+placement, grid, macros, parasitics, corners, power, ir, bench, gatesim,
+coverage, mutants, exceptions, constrained and sdc. The deck ran on 36 of
+the slice's 180 windows, as the command draws them; markers in rules that
+stock blocks also break are not judged.
+
 Surviving mutants
 -----------------
 

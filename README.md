@@ -41,15 +41,15 @@ timing figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns, WNS >= 0 | slice -298.6 ps, 1,449 endpoints, routed with violations left | signoff-slice-1 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns, WNS >= 0 | slice -163.5 ps, 198 endpoints, routed clean and repaired | signoff-slice-4 on slice-r6 |
 | | | top -13.7 ps, TNS -168 ps, routed and extracted, slices untimed | top-r2 |
 | | | flat, top with slices: -380.0 ps | flat timing on slice-r4 and top-r2 |
-| hold at FF and SS | >= 0 with 8 ps uncertainty | slice -96.0 ps at FF, routed | signoff-slice-1 |
+| hold at FF and SS | >= 0 with 8 ps uncertainty | slice met (+0.9 ps at FF) | signoff-slice-4 on slice-r6 |
 | | | top -14.9 ps at FF, routed, slices untimed; flat -331.5 ps at SS, from the update engine into the slices | top-r2, flat timing |
 | fabric clock | 2.5 ns | routed; shift and func setup met at SS | top-r2 |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the constraints; early check passes | ci |
 | port budgets | ingress 450 ps in, egress 500 ps out, AHB-Lite 1.0 ns | in the constraints; early check passes | ci |
-| slice starting utilization | 52% | 52.0% | slice-p2 |
+| slice starting utilization | 52% of the rows | 51.9% | slice-r6 |
 | channels between slices | at most 12 um | 6.05 um, routed top | top-r2 |
 | SLVT share at each level | at most 32% | slice 2.6%, top 3.6% (routed netlists) | slice-r4, top-r2 |
 | static IR drop per rail | at most 3% (top 2.0%, slice 1.0%) | VDD 6.56% (top 1.93% + slice 4.63%), VSS 3.79% (1.59% + 2.20%) at TT, over the limit | slice-r4, top-r2 |
@@ -58,14 +58,14 @@ timing figures are estimates.
 | first ingress beat to first egress beat | at most 24 cycles | 21 | bench workload |
 | core cycles per update per slice | at most 64 | 63 | bench workload |
 | line and branch coverage from the bench | at least 90% | top 99.6% of lines, 99.2% of branches; slice 100% and 100% | sign-off coverage check, runs cov-top and cov-slice |
-| cells, slice | 26,000 planned, 52,000 ceiling | 20,025 (synthesis), 26,732 routed | slice-p2, slice-r4 |
+| cells, slice | 26,000 planned, 52,000 ceiling | 20,016 (synthesis), 27,456 routed | slice-r6 |
 | cells, top own logic | 16,000 planned, 32,000 ceiling | 44,982 (synthesis), 63,640 routed, over the ceiling | top-s1, top-r2 |
 
 ## Outlines
 
 | level | die | area |
 |---|---|---|
-| `tre_slice` | 91.58 x 174.96 um | 16,023 um2 |
+| `tre_slice` | 97.42 x 174.96 um | 17,044 um2 |
 | `tre_top` | 416.66 x 394.47 um | 164,360 um2 |
 
 ## What is open
