@@ -269,3 +269,13 @@ without taps and macros.
      - 0 (router)
      - 4,494 um2
      - slice-r5.rst
+   * - top-r3
+     - top
+     - routed and extracted on the views of slice-r6
+     - -132.8 ps
+     - -4,386 ps
+     - -31.8 ps (SS)
+     - 0
+     - 0 (router)
+     - 11,259 um2
+     - top-r3.rst

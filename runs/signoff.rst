@@ -211,6 +211,73 @@ coverage, mutants, exceptions, constrained and sdc. The deck ran on 36 of
 the slice's 180 windows, as the command draws them; markers in rules that
 stock blocks also break are not judged.
 
+Top, signoff-top-2
+------------------
+
+``signoff run signoff/tre_top.toml --record -j 10`` judged the top of run
+top-r3 with the slice views of slice-r6, in 31 minutes, alongside the
+project's own checks::
+
+    SIGNOFF FAIL tre_top (not signed off): 19 passed; failed: macros, routing, lvs, clocks; open: power, ir, drc, slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Macros, LVS and clocks failed only on their stale pending rows, which are
+now removed; those checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - checks
+     - figure
+   * - timing
+     - slack
+     - setup -131.2 ps at SS in functional mode into the slices' scan
+       inputs (288 endpoints), hold -31.8 ps at SS from the slices'
+       ``hout_data`` into the merge (99), -9.4 ps at FF
+   * - electrical
+     - electrical
+     - 73 pins over the slew limit at SS, worst 1,635 ps at the two
+       ``scan_en`` trunk buffers' inputs
+   * - routing and layout rules
+     - routing, drc
+     - one M3 corner spacing miss at 225.0, 182.8 um; the deck ran on 352
+       of 1,760 windows
+   * - power
+     - power, ir
+     - cannot run: the specification's power table for the top lists the
+       SRAMs, which lie inside the slices
+   * - levels
+     - levels
+     - the slice's own run is open
+
+Passed: lock, design, size, bench (16 runs), placement, structure, grid,
+crossings, coverage, equiv, parasitics, corners, gatesim (24 runs),
+exceptions, constrained, sdc, rtl, mutants, goals, and macros, LVS and
+clocks as above.
+
+Project checks on slice-r6 and top-r3
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing (``make flat-timing``)
+     - FAIL: SS functional setup -487.5 ps from ``scan_in[10]`` into a
+       slice's scan input, hold -88.5 ps from ``u_slice0/hout_data[167]``
+       into the merge; FF setup -159.2 ps, hold -36.0 ps
+   * - IR drop (``make ir-drop``)
+     - FAIL: VDD 14.20 + 19.40 mV = 4.80%, VSS 19.90 + 19.30 mV = 5.60% at TT
+   * - keep-out (``make keepout``)
+     - PASS
+   * - floorplan and scan, both levels (``scripts/check_floorplan.tcl``)
+     - PASS; slice starting utilization 51.9% of the rows
+   * - SLVT share (``scripts/vt_share.py``)
+     - PASS: slice 2.04%, top 3.25%
+   * - scan shift on the routed netlists (``SCAN_STAGE=final``)
+     - PASS: slice 3 chains, top 31 chains
+
 Surviving mutants
 -----------------
 

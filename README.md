@@ -12,18 +12,17 @@ session-update engine.
 
 ![Routed top level: eight slices around the spine](doc/images/top_route.png)
 
-The routed top of run top-r2, 416.7 x 394.5 um, drawn by
+The routed top of run top-r3, 439.3 x 394.5 um, drawn by
 `scripts/layout_picture.py` from its DEF (a generated picture). The M8
 and M9 mesh covers most of it; the spine runs across the middle and up
 the east side.
 
-The design is **not signed off**. Both levels have their scan chains, clock
-trees and detailed routes. The top is routed with no router violation
-(run top-r2), but on the slices' floorplan abstract, so its paths into the
-slices are untimed and its tree is not balanced to their latency. The
-slice's detailed route is bounded to five router iterations and keeps its
-violations (run slice-r4). The full sign-off runs and the project's own
-checks of the routed levels are recorded in [runs/signoff.rst](runs/signoff.rst).
+The design is **not signed off**. Both levels are routed with no router
+violation and streamed to GDS: the slice of run slice-r6 and the top of
+run top-r3, which was built on the slice's routed views. The sign-off
+command leaves the slice open on setup slack and slew only
+(signoff-slice-4); the top's run and the project's own checks are
+recorded in [runs/signoff.rst](runs/signoff.rst).
 
 ## RTL freeze
 
@@ -42,31 +41,31 @@ timing figures are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.0 ns, WNS >= 0 | slice -163.5 ps, 198 endpoints, routed clean and repaired | signoff-slice-4 on slice-r6 |
-| | | top -13.7 ps, TNS -168 ps, routed and extracted, slices untimed | top-r2 |
-| | | flat, top with slices: -380.0 ps | flat timing on slice-r4 and top-r2 |
+| | | top -131.2 ps, 288 endpoints, on the slices' scan inputs; -38 ps on the update engine | signoff-top-2 on top-r3 |
+| | | flat, top with slices: -487.5 ps, into the slices' scan inputs | flat timing on slice-r6 and top-r3 |
 | hold at FF and SS | >= 0 with 8 ps uncertainty | slice met (+0.9 ps at FF) | signoff-slice-4 on slice-r6 |
-| | | top -14.9 ps at FF, routed, slices untimed; flat -331.5 ps at SS, from the update engine into the slices | top-r2, flat timing |
-| fabric clock | 2.5 ns | routed; shift and func setup met at SS | top-r2 |
+| | | top -31.8 ps at SS, from the slices' hout_data into the merge; flat -88.5 ps at SS | signoff-top-2, flat timing |
+| fabric clock | 2.5 ns | routed; shift and func setup met at SS | top-r3 |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the constraints; early check passes | ci |
 | port budgets | ingress 450 ps in, egress 500 ps out, AHB-Lite 1.0 ns | in the constraints; early check passes | ci |
 | slice starting utilization | 52% of the rows | 51.9% | slice-r6 |
-| channels between slices | at most 12 um | 6.05 um, routed top | top-r2 |
-| SLVT share at each level | at most 32% | slice 2.6%, top 3.6% (routed netlists) | slice-r4, top-r2 |
-| static IR drop per rail | at most 3% (top 2.0%, slice 1.0%) | VDD 6.56% (top 1.93% + slice 4.63%), VSS 3.79% (1.59% + 2.20%) at TT, over the limit | slice-r4, top-r2 |
-| keep-out, no cells or M1 to M7 wires | 25 x 25 um | clear | top-r2 |
+| channels between slices | at most 12 um | 5.83 um, routed top | top-r3 |
+| SLVT share at each level | at most 32% | slice 2.0%, top 3.3% (routed netlists) | slice-r6, top-r3 |
+| static IR drop per rail | at most 3% (top 2.0%, slice 1.0%) | VDD 4.80% (top 2.03% + slice 2.77%), VSS 5.60% (2.84% + 2.76%) at TT, over the limit | slice-r6, top-r3 |
+| keep-out, no cells or M1 to M7 wires | 25 x 25 um | clear | top-r3 |
 | headers per 1,000 cycles | at least 500 | 500 | bench workload |
 | first ingress beat to first egress beat | at most 24 cycles | 21 | bench workload |
 | core cycles per update per slice | at most 64 | 63 | bench workload |
 | line and branch coverage from the bench | at least 90% | top 99.6% of lines, 99.2% of branches; slice 100% and 100% | sign-off coverage check, runs cov-top and cov-slice |
 | cells, slice | 26,000 planned, 52,000 ceiling | 20,016 (synthesis), 27,456 routed | slice-r6 |
-| cells, top own logic | 16,000 planned, 32,000 ceiling | 44,982 (synthesis), 63,640 routed, over the ceiling | top-s1, top-r2 |
+| cells, top own logic | 16,000 planned, 32,000 ceiling | 44,982 (synthesis), 72,929 routed, over the ceiling | top-s1, top-r3 |
 
 ## Outlines
 
 | level | die | area |
 |---|---|---|
 | `tre_slice` | 97.42 x 174.96 um | 17,044 um2 |
-| `tre_top` | 416.66 x 394.47 um | 164,360 um2 |
+| `tre_top` | 439.34 x 394.47 um | 173,308 um2 |
 
 ## What is open
 
@@ -74,25 +73,25 @@ timing figures are estimates.
   of the specification (the sign-off size bar allows 1.5 times the ceiling).
   The egress buffer of 13 headers alone holds 7,514 flops, and every ASAP7
   scan flop has only an inverted output.
-- The slice's detailed route does not converge: its violations stalled near
-  600 after 22 router iterations (run slice-r3). Its global routes read
-  setup and hold far worse than the placement estimate of the same
-  database, on clock nets whose guides are short; the cause is not found.
-- The routed top was built on the slices' floorplan abstract. The flow now
-  reads the routed slice's views from the top's floorplan on, and that
-  build has not been run.
-- The full sign-off runs fail at both levels (signoff-slice-1,
-  signoff-top-1): routing and layout rules of the slice, timing, slew and
-  clock skew at both levels, crossings without entries, and gate-level
-  simulation of the top's netlist, which stops on an RTL assertion in the
-  slice model. The top's power and IR drop checks cannot run, because the
+- The slice misses setup by 163.5 ps at SS on the session SRAMs' write
+  data, and 67 pins break the slew limit; both come from the repair
+  stage's new route of every net, after the repair had met setup on the
+  earlier wires (run slice-r6).
+- The top misses setup in functional mode on the slices' scan inputs,
+  whose setup arcs the slice view keeps although `scan_en` is held low,
+  and hold by 31.8 ps from the slices' outputs into the merge. The two
+  `scan_en` trunk buffers still see 1.6 ns of slew. No repair ran on the
+  routed top (signoff-top-2).
+- The summed static drop is 4.80% on VDD and 5.60% on VSS against 3%.
+- The top's power and IR drop checks cannot run, because the
   specification's power table for the top lists the SRAMs, which lie
   inside the slices; that limit misstates the top and stays pending.
-- `make signoff` has not been run from a clean checkout. Its steps were run
-  one by one, as recorded in [runs/signoff.rst](runs/signoff.rst).
-- Mutants: the sign-off draws catch 27 of 30 and 19 of 20 (top) and 27 of 30
-  and 18 of 20 (slice), above the bars of 26 and 14. Survivors are listed in
-  the run records; those believed unobservable were not proved so.
+- `make signoff` has not been run from a clean checkout. Its steps were
+  run one by one on the current build, as recorded in
+  [runs/signoff.rst](runs/signoff.rst).
+- Mutants: the sign-off draws catch 90% and 95% (top) and 90% and 90%
+  (slice). The survivors were traced against the bench and are listed in
+  [runs/signoff.rst](runs/signoff.rst); none was proved equivalent by a tool.
 - `signoff/pending` lists every known miss with its figure.
 
 ## Running
