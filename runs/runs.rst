@@ -279,3 +279,34 @@ without taps and macros.
      - 0 (router)
      - 11,259 um2
      - top-r3.rst
+   * - signoff-slice-4
+     - slice
+     - full sign-off run of slice-r6, OPEN (slack, electrical)
+     - -163.5 ps
+     -
+     - +0.9 ps (FF)
+     - 0
+     - 0
+     - 4,494 um2
+     - signoff.rst
+   * - signoff-top-2
+     - top
+     - full sign-off run of top-r3, FAIL
+     - -131.2 ps
+     -
+     - -31.8 ps (SS)
+     - 0
+     - 1 (M3.S.6)
+     - 11,259 um2
+     - signoff.rst
+   * - flat-2
+     - both
+     - flat timing at SS and FF, top-r3 with slice-r6
+     - -487.5 ps
+     - -105,912 ps
+     - -88.5 ps (SS)
+     -
+     -
+     -
+     - signoff.rst
+
