@@ -604,14 +604,27 @@ a reset.
 Slice selection and way hashes
 ------------------------------
 
-The slice of a TEID ``t`` is ``((t[31:16] ^ t[15:0]) * N) >> 16`` with
-``N`` slices, which is ``t[31:29] ^ t[15:13]`` for eight slices.
+Slice and way are chosen from a scrambled key ``m = mix(t)``, so that
+TEIDs handed out in order, or at a power-of-two stride, spread over the
+slices and ways as random ones do. ``mix`` is a bijection of 32-bit words
+made of three rounds of 4-bit substitution, keyed by the constants
+``K0 = 0x243F6A88``, ``K1 = 0x85A308D3`` and ``K2 = 0x13198A2E``::
 
-Within a slice, way ``w`` (0 to 3) holds a session at index
-``h_w(t)``, the XOR of the rows ``Q[w][b]`` for every bit ``b`` that is set
-in ``t``. Row ``Q[w][b]`` is bits 31:24 of the 32-bit product
+    S(x)  : every nibble x[4i+3:4i] replaced by SBOX[x[4i+3:4i]], with
+            SBOX = C 5 6 B 9 0 A D 3 E F 8 4 7 1 2 (hexadecimal, for 0 to F)
+    R(x)  = x ^ rotl(x, 7) ^ rotl(x, 17)
+    mix(t) = S(R(S(R(S(t ^ K0)) ^ K1)) ^ K2)
+
+``R`` is invertible, since it XORs an odd number of rotations of ``x``,
+and ``S`` is the 4-bit substitution of the PRESENT block cipher, so ``mix``
+loses no key. The slice of a TEID is ``((m[31:16] ^ m[15:0]) * N) >> 16``
+with ``N`` slices, which is ``m[31:29] ^ m[15:13]`` for eight slices.
+
+Within a slice, way ``w`` (0 to 3) holds a session at index ``h_w(m)``,
+the XOR of the rows ``Q[w][b]`` for every bit ``b`` that is set in ``m``.
+Row ``Q[w][b]`` is bits 31:24 of the 32-bit product
 ``0x9E3779B1 * (32 w + b + 1)``. A slice holds 1,024 sessions, 256 in each
-way.
+way. The key stored and compared is ``t`` itself.
 
 An install of key ``t`` that finds ``t`` at any of its four places fails with
 ``EXISTS``. Otherwise it takes the free place of lowest way. With all four

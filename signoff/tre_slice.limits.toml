@@ -32,3 +32,8 @@ top_supply_layer = "M6"
 fakeram_256x128 = 1.5
 fakeram7_64x256 = 1.5
 fakeregfile_128x64 = 0.5
+
+# outline at RTL freeze: 97.42 x 174.96 um, cells at 52% of the rows
+[[goal]]
+figure = "die_area_um2"
+max = 17045

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 16,000 cells of the top's own logic
-cells = 32000
+# twice the top's own logic as first synthesized (44,982 cells, run top-s1):
+# the 13-header egress buffer and the link registers outgrew the 16,000 estimate
+cells = 90000
 
 [timing]
 max_delay_ns = 1.0
@@ -57,11 +58,8 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# SRAM power for the drop analysis
-[power.macro_mw]
-fakeram_256x128 = 1.5
-fakeram7_64x256 = 1.5
-fakeregfile_128x64 = 0.5
+# The SRAMs lie inside the slices: each slice instance takes its own run's
+# power, with the SRAM figures of the slice's limits.
 
 # one header every two core cycles, with updates running
 [[goal]]
@@ -77,3 +75,8 @@ max = 24
 [[goal]]
 figure = "bench_update_cycles_per_slice"
 max = 64
+
+# outline at RTL freeze: 439.34 x 394.47 um
+[[goal]]
+figure = "die_area_um2"
+max = 173310
