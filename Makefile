@@ -222,26 +222,40 @@ SCAN_STAGE ?= place
 SCAN_SIM := $(BUILD)/scan_sim/$(SCAN_STAGE)
 VERILATOR_FLAGS := --binary --timing -j $(NUM_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD
 
-$(SCAN_SIM)/cells.v: scripts/scan_cell_models.tcl flow/settings.tcl
+# Each step's stamp holds the hash of its inputs, so the simulation
+# follows the netlists' content, not their dates.
+$(SCAN_SIM)/cells.sha: scripts/scan_cell_models.tcl flow/settings.tcl FORCE
+	$(stamp)
+$(SCAN_SIM)/cells.v: $(SCAN_SIM)/cells.sha
 	@mkdir -p $(@D)
 	DESIGN=tre_slice BUILD_DIR=$(SCAN_SIM) CELL_MODELS=$@ $(YOSYS) -q -c scripts/scan_cell_models.tcl
 
-$(SCAN_SIM)/%/netlist.v: $(BUILD)/%/$(SCAN_STAGE).odb scripts/write_netlist.tcl
+# keep the pattern rules' stamps and netlists between runs
+.PRECIOUS: $(SCAN_SIM)/%/netlist.sha $(SCAN_SIM)/%/netlist.v
+$(SCAN_SIM)/%/netlist.sha: $(BUILD)/%/$(SCAN_STAGE).odb scripts/write_netlist.tcl FORCE
+	$(stamp)
+$(SCAN_SIM)/%/netlist.v: $(SCAN_SIM)/%/netlist.sha
 	@mkdir -p $(@D)
 	DESIGN=$* BUILD_DIR=$(BUILD)/$* STAGE=$(SCAN_STAGE) NETLIST=$@ $(OPENROAD) -no_init -exit scripts/write_netlist.tcl 2>&1 | tee $(@D)/netlist.log | $(PROGRESS)
 
-$(SCAN_SIM)/tre_slice_bad/netlist.v: $(SCAN_SIM)/tre_slice/netlist.v scripts/break_scan_chain.py
+$(SCAN_SIM)/tre_slice_bad/netlist.sha: $(SCAN_SIM)/tre_slice/netlist.v scripts/break_scan_chain.py FORCE
+	$(stamp)
+$(SCAN_SIM)/tre_slice_bad/netlist.v: $(SCAN_SIM)/tre_slice_bad/netlist.sha
 	@mkdir -p $(@D)
-	python3 scripts/break_scan_chain.py $< $@
+	python3 scripts/break_scan_chain.py $(SCAN_SIM)/tre_slice/netlist.v $@
 
 # trace, compile and run: folder, module, further netlists, defines
 define scan_sim_level
-$(SCAN_SIM)/$(1)/chains.txt: $(SCAN_SIM)/$(1)/netlist.v $(3) scripts/scan_chains.py
+$(SCAN_SIM)/$(1)/chains.sha: $(SCAN_SIM)/$(1)/netlist.v $(3) scripts/scan_chains.py FORCE
+	$$(stamp)
+$(SCAN_SIM)/$(1)/chains.txt: $(SCAN_SIM)/$(1)/chains.sha
 	python3 scripts/scan_chains.py $(2) $(SCAN_SIM)/$(1)/netlist.v $(3) --chains $$@ --models $(SCAN_SIM)/$(1)/models.v
 
-$(SCAN_SIM)/$(1)/obj/scan_sim: $(SCAN_SIM)/$(1)/chains.txt $(SCAN_SIM)/cells.v scripts/scan_shift_tb.sv $(wildcard tb/macros/*.v)
+$(SCAN_SIM)/$(1)/compile.sha: $(SCAN_SIM)/$(1)/chains.txt $(SCAN_SIM)/$(1)/netlist.v $(3) $(SCAN_SIM)/cells.v scripts/scan_shift_tb.sv $(wildcard tb/macros/*.v) FORCE
+	$$(stamp)
+$(SCAN_SIM)/$(1)/obj/scan_sim: $(SCAN_SIM)/$(1)/compile.sha
 	@echo "scan_sim: compile $(1)"
-	$$(TIME) $(VERILATOR) $(VERILATOR_FLAGS) $(4) --top-module scan_shift_tb -GCHAINS=$$$$(wc -l < $$<) \
+	$$(TIME) $(VERILATOR) $(VERILATOR_FLAGS) $(4) --top-module scan_shift_tb -GCHAINS=$$$$(wc -l < $(SCAN_SIM)/$(1)/chains.txt) \
 	  --Mdir $(SCAN_SIM)/$(1)/obj -o scan_sim $(SCAN_SIM)/cells.v $(SCAN_SIM)/$(1)/models.v $(wildcard tb/macros/*.v) \
 	  $(SCAN_SIM)/$(1)/netlist.v $(3) scripts/scan_shift_tb.sv > $(SCAN_SIM)/$(1)/verilator.log 2>&1 \
 	  || { tail -n 30 $(SCAN_SIM)/$(1)/verilator.log; exit 1; }
