@@ -360,6 +360,32 @@ module tre_tb;
     return value;
   endfunction
 
+  // Scan held low
+
+  // Every run is a functional run, and the top's constraints time the scan ports in shift mode only.
+  bit scan_failed = 1'b0;
+
+  task automatic check_scan_held();
+    if ((scan_en !== 1'b0 || scan_mode !== 1'b0) && !scan_failed) begin
+      scan_failed = 1'b1;
+      fail($sformatf("scan_en %b and scan_mode %b in a functional run", scan_en, scan_mode));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  always @(scan_en or scan_mode) begin
+    check_scan_held();
+  end
+
+  always @(posedge core_clk) begin
+    check_scan_held();
+  end
+
+  always @(posedge fab_clk) begin
+    check_scan_held();
+  end
+
   // Core domain
 
   always @(posedge core_clk) begin
