@@ -164,11 +164,72 @@ package tre_model_pkg;
     return result;
   endfunction
 
-  // slice of a TEID
+  // PRESENT S-box, its inverse, and the scrambler's round keys
+  localparam logic [3:0] MIX_SBOX [16] = '{4'hC, 4'h5, 4'h6, 4'hB, 4'h9, 4'h0, 4'hA, 4'hD,
+                                          4'h3, 4'hE, 4'hF, 4'h8, 4'h4, 4'h7, 4'h1, 4'h2};
+  localparam logic [3:0] MIX_SBOX_INVERSE [16] = '{4'h5, 4'hE, 4'hF, 4'h8, 4'hC, 4'h1, 4'h2, 4'hD,
+                                                  4'hB, 4'h4, 4'h6, 4'h3, 4'h0, 4'h7, 4'h9, 4'hA};
+  localparam logic [31:0] MIX_K0 = 32'h243F_6A88;
+  localparam logic [31:0] MIX_K1 = 32'h85A3_08D3;
+  localparam logic [31:0] MIX_K2 = 32'h1319_8A2E;
+
+  // S(x)
+  function automatic logic [31:0] mix_sbox(logic [31:0] x);
+    logic [31:0] result;
+    for (int i = 0; i < 8; i++) begin
+      result[4 * i +: 4] = MIX_SBOX[x[4 * i +: 4]];
+    end
+    return result;
+  endfunction
+
+  // inverse of S(x)
+  function automatic logic [31:0] mix_sbox_inverse(logic [31:0] x);
+    logic [31:0] result;
+    for (int i = 0; i < 8; i++) begin
+      result[4 * i +: 4] = MIX_SBOX_INVERSE[x[4 * i +: 4]];
+    end
+    return result;
+  endfunction
+
+  // R(x) = x ^ rotl(x, 7) ^ rotl(x, 17)
+  function automatic logic [31:0] mix_rotations(logic [31:0] x);
+    return x ^ ((x << 7) | (x >> 25)) ^ ((x << 17) | (x >> 15));
+  endfunction
+
+  // R is linear with R^32 the identity, so R^31 undoes it
+  function automatic logic [31:0] mix_rotations_inverse(logic [31:0] x);
+    logic [31:0] result;
+    result = x;
+    for (int i = 0; i < 31; i++) begin
+      result = mix_rotations(result);
+    end
+    return result;
+  endfunction
+
+  // scrambled key m = mix(t)
+  function automatic logic [31:0] mix(logic [31:0] teid);
+    logic [31:0] x;
+    x = mix_sbox(teid ^ MIX_K0);
+    x = mix_sbox(mix_rotations(x) ^ MIX_K1);
+    x = mix_sbox(mix_rotations(x) ^ MIX_K2);
+    return x;
+  endfunction
+
+  // TEID of a scrambled key, t = mix^-1(m)
+  function automatic logic [31:0] unmix(logic [31:0] mixed);
+    logic [31:0] x;
+    x = mix_rotations_inverse(mix_sbox_inverse(mixed) ^ MIX_K2);
+    x = mix_rotations_inverse(mix_sbox_inverse(x) ^ MIX_K1);
+    return mix_sbox_inverse(x) ^ MIX_K0;
+  endfunction
+
+  // slice of a TEID, from its scrambled key
   function automatic int slice_of(logic [31:0] teid);
+    logic [31:0] mixed;
     logic [15:0] folded;
     logic [31:0] scaled;
-    folded = teid[31:16] ^ teid[15:0];
+    mixed = mix(teid);
+    folded = mixed[31:16] ^ mixed[15:0];
     scaled = 32'(folded) * SLICES;
     return int'(scaled[31:16]);
   endfunction
@@ -180,12 +241,12 @@ package tre_model_pkg;
     return product[31:24];
   endfunction
 
-  // way index h_w(t)
+  // way index h_w(m) of a TEID t, m = mix(t)
   function automatic logic [7:0] way_index(int way, logic [31:0] teid);
     logic [31:0] rest;
     logic [7:0] index;
     int b;
-    rest = teid;
+    rest = mix(teid);
     index = 8'd0;
     b = 0;
     while (rest != 32'd0) begin
@@ -636,15 +697,40 @@ package tre_model_pkg;
     if (hash_row(0, 0) != 8'h9E || hash_row(0, 1) != 8'h3C || hash_row(1, 0) != 8'h65) begin
       errors++;
     end
-    if (way_index(0, 32'h0000_0003) != 8'hA2) begin
+
+    // scrambled keys, computed apart from this model from the interface's definition
+    if (mix(32'h0000_0000) != 32'hF650_5DED || mix(32'h0000_0001) != 32'h706B_353C
+        || mix(32'hFFFF_FFFF) != 32'h9349_7FF3 || mix(32'h1234_5678) != 32'hE4D9_76C1) begin
+      errors++;
+    end
+    if (unmix(32'hE4D9_76C1) != 32'h1234_5678 || unmix(mix(32'h9E37_79B9)) != 32'h9E37_79B9) begin
       errors++;
     end
 
-    // slice hash for eight slices
+    // way indices of TEID 0x12345678 and 3
+    if (way_index(0, 32'h1234_5678) != 8'h3B || way_index(1, 32'h1234_5678) != 8'h81
+        || way_index(2, 32'h1234_5678) != 8'h28 || way_index(3, 32'h1234_5678) != 8'hB6
+        || way_index(0, 32'h0000_0003) != 8'h4F) begin
+      errors++;
+    end
+
+    // slices of TEIDs 0 to 15, which the old fold sent all to slice 0
+    begin
+      int expected [16] = '{5, 2, 4, 4, 1, 0, 0, 1, 5, 5, 6, 4, 0, 6, 2, 1};
+      foreach (expected[i]) begin
+        if (slice_of(32'(i)) != expected[i]) begin
+          errors++;
+        end
+      end
+    end
+
+    // slice hash for eight slices is m[31:29] ^ m[15:13]
     for (int i = 0; i < 64; i++) begin
       logic [31:0] teid;
+      logic [31:0] mixed;
       teid = 32'h9E37_79B1 * 32'(i + 7);
-      if (slice_of(teid) != int'(teid[31:29] ^ teid[15:13])) begin
+      mixed = mix(teid);
+      if (slice_of(teid) != int'(mixed[31:29] ^ mixed[15:13])) begin
         errors++;
       end
     end

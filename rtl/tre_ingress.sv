@@ -217,7 +217,7 @@ module tre_ingress #(
   always_ff @(posedge clk) begin
     if (issue_first) begin
       out_teid <= teid;
-      out_select <= NUM_SLICES'(1) << tre_pkg::slice_of(teid, NUM_SLICES);
+      out_select <= NUM_SLICES'(1) << tre_pkg::slice_of(tre_pkg::teid_mix(teid), NUM_SLICES);
     end
   end
 

@@ -63,30 +63,61 @@ package tre_pkg;
   localparam int HIN_FORMAT_OK = 0;
   localparam int HIN_OUTER_IPV6 = 1;
 
-  // H3 row of way w for TEID bit b
+  // H3 row of way w for key bit b
   function automatic logic [7:0] way_hash_row(input int way, input int bit_index);
     logic [31:0] product;
     product = 32'h9E37_79B1 * (32 * way + bit_index + 1);
     return product[31:24];
   endfunction
 
-  // way index of a TEID
-  function automatic logic [7:0] way_index(input int way, input logic [31:0] teid);
+  // PRESENT S-box, entry i in bits 4i+3:4i
+  localparam logic [63:0] SBOX = 64'h2174_8FE3_DA09_B65C;
+
+  // round keys of the TEID scrambler
+  localparam logic [31:0] MIX_KEY0 = 32'h243F_6A88;
+  localparam logic [31:0] MIX_KEY1 = 32'h85A3_08D3;
+  localparam logic [31:0] MIX_KEY2 = 32'h1319_8A2E;
+
+  // substitute every nibble
+  function automatic logic [31:0] mix_substitute(input logic [31:0] word);
+    logic [31:0] result;
+    for (int n = 0; n < 8; n++) begin
+      result[4 * n +: 4] = SBOX[4 * word[4 * n +: 4] +: 4];
+    end
+    return result;
+  endfunction
+
+  // XOR the word with its rotations by 7 and 17
+  function automatic logic [31:0] mix_diffuse(input logic [31:0] word);
+    return word ^ {word[24:0], word[31:25]} ^ {word[14:0], word[31:15]};
+  endfunction
+
+  // scrambled key m = mix(t) of a TEID
+  function automatic logic [31:0] teid_mix(input logic [31:0] teid);
+    logic [31:0] mixed;
+    mixed = mix_substitute(teid ^ MIX_KEY0);
+    mixed = mix_substitute(mix_diffuse(mixed) ^ MIX_KEY1);
+    mixed = mix_substitute(mix_diffuse(mixed) ^ MIX_KEY2);
+    return mixed;
+  endfunction
+
+  // way index of a scrambled key
+  function automatic logic [7:0] way_index(input int way, input logic [31:0] mixed);
     logic [7:0] index;
     index = '0;
     for (int b = 0; b < 32; b++) begin
-      if (teid[b]) begin
+      if (mixed[b]) begin
         index = index ^ way_hash_row(way, b);
       end
     end
     return index;
   endfunction
 
-  // slice of a TEID: fold to 16 bits, then scale to the slice count
-  function automatic int unsigned slice_of(input logic [31:0] teid, input int unsigned slices);
+  // slice of a scrambled key: fold to 16 bits, then scale to the slice count
+  function automatic int unsigned slice_of(input logic [31:0] mixed, input int unsigned slices);
     logic [15:0] folded;
     logic [31:0] scaled;
-    folded = teid[31:16] ^ teid[15:0];
+    folded = mixed[31:16] ^ mixed[15:0];
     scaled = {16'd0, folded} * slices;
     return scaled[31:16];
   endfunction

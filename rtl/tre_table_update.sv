@@ -40,10 +40,12 @@ module tre_table_update
   typedef enum logic [3:0] {
     CLEAR,
     IDLE,
+    KEY_HASH,
     PROBE,
     PROBE_WAIT,
     DECIDE,
     HASH,
+    OCCUPANT_HASH,
     OCCUPANT,
     OCCUPANT_WAIT,
     OCCUPANT_DECIDE,
@@ -86,7 +88,10 @@ module tre_table_update
   logic                             occupant_probe;
   logic [1:0]                       probe_occupant;
   logic [1:0]                       hash_occupant;
+  logic                             hash_load;
   logic [31:0]                      hash_key;
+  logic [31:0]                      hash_input;
+  logic [31:0]                      hash_mixed;
   logic [WAYS-1:0][WAY_INDEX_W-1:0] hash_index;
   logic [WAYS-1:0][WAY_INDEX_W-1:0] key_index;
   logic [WAYS-1:0][WAY_INDEX_W-1:0] occupant_index;
@@ -198,7 +203,7 @@ module tre_table_update
 
   // probe the key, then each occupant's other places
   assign key_probe = (state == PROBE) & token_edge;
-  assign occupant_probe = (state == OCCUPANT) | ((state == OCCUPANT_DECIDE) & !any_free & (occupant != 2'd3));
+  assign occupant_probe = ((state == OCCUPANT) & token_edge) | ((state == OCCUPANT_DECIDE) & !any_free & (occupant != 2'd3));
   assign probe_occupant = (state == OCCUPANT) ? occupant : occupant + 2'd1;
   assign way_read = key_probe | occupant_probe;
   assign way_key = head_key;
@@ -227,21 +232,33 @@ module tre_table_update
     end
   end
 
-  // hash the key while idle and the occupants while probing
-  assign hash_occupant = (state == HASH) ? occupant : occupant + 2'd1;
+  // Register the key to hash first, so that the scrambler and the H3 sum
+  // have a cycle of their own. The key is taken while idle, the first
+  // occupant's in HASH, and the next occupant's while one is probed.
+  assign hash_load = (state == IDLE) | (state == HASH) | (state == OCCUPANT) | (state == OCCUPANT_DECIDE);
+  assign hash_occupant = (state == HASH) ? occupant : probe_occupant + 2'd1;
   assign hash_key = (state == IDLE) ? head_key : occupant_key[hash_occupant];
+
+  always_ff @(posedge clk) begin
+    if (hash_load) begin
+      hash_input <= hash_key;
+    end
+  end
+
+  // hash the registered key
+  assign hash_mixed = teid_mix(hash_input);
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      hash_index[w] = way_index(w, hash_key);
+      hash_index[w] = way_index(w, hash_mixed);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == IDLE) begin
+    if (state == KEY_HASH) begin
       key_index <= hash_index;
     end
-    if ((state == HASH) | (state == OCCUPANT_WAIT)) begin
+    if ((state == OCCUPANT_HASH) | (state == OCCUPANT_WAIT)) begin
       occupant_index <= hash_index;
     end
   end
@@ -368,8 +385,11 @@ module tre_table_update
           if (waiting & (opcode == OP_COMMIT_TEMPLATE)) begin
             state <= TEMPLATE;
           end else if (waiting) begin
-            state <= PROBE;
+            state <= KEY_HASH;
           end
+        end
+        KEY_HASH: begin
+          state <= PROBE;
         end
         PROBE: begin
           if (token_edge) begin
@@ -387,10 +407,15 @@ module tre_table_update
           end
         end
         HASH: begin
+          state <= OCCUPANT_HASH;
+        end
+        OCCUPANT_HASH: begin
           state <= OCCUPANT;
         end
         OCCUPANT: begin
-          state <= OCCUPANT_WAIT;
+          if (token_edge) begin
+            state <= OCCUPANT_WAIT;
+          end
         end
         OCCUPANT_WAIT: begin
           state <= OCCUPANT_DECIDE;

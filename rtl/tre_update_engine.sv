@@ -61,7 +61,7 @@ module tre_update_engine #(
       if (broadcast) begin
         decoded_targets <= '1;
       end else begin
-        decoded_targets <= NUM_SLICES'(1) << tre_pkg::slice_of(command_data[tre_pkg::CMD_KEY_MSB -: 32], NUM_SLICES);
+        decoded_targets <= NUM_SLICES'(1) << tre_pkg::slice_of(tre_pkg::teid_mix(command_data[tre_pkg::CMD_KEY_MSB -: 32]), NUM_SLICES);
       end
     end
   end
