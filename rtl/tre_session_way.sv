@@ -26,19 +26,72 @@ module tre_session_way
   logic [31:0]            key;
   logic [WAY_INDEX_W-1:0] read_index;
   logic                   entry_clk;
+  logic                   write_taken;
+  logic [WAY_INDEX_W-1:0] taken_index;
+  logic                   write_due;
+  logic [WAY_INDEX_W-1:0] write_index;
+  logic [127:0]           write_data;
+  logic                   write_clk;
+
+  // The update's write is registered here, beside the SRAM, and lands two
+  // edges later, at the next token edge, which headers leave free. One data
+  // register serves writes on consecutive edges, because only the table
+  // clear writes so, always with zeros.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_taken <= 1'b0;
+      write_due <= 1'b0;
+    end else begin
+      write_taken <= update_write;
+      write_due <= write_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_index <= update_index;
+    write_index <= taken_index;
+  end
+
+  tre_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (update_write | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data <= update_entry;
+  end
 
   // choose the access
   assign read = header_read | update_read;
-  assign address = header_read ? header_index : update_index;
+
+  always_comb begin
+    if (header_read) begin
+      address = header_index;
+    end else if (update_read) begin
+      address = update_index;
+    end else begin
+      address = write_index;
+    end
+  end
 
   tre_sram_256x128 u_sram (
     .clk        (clk),
-    .enable     (read | update_write),
-    .write      (update_write),
+    .enable     (read | write_due),
+    .write      (write_due),
     .address    (address),
-    .write_data (update_entry),
+    .write_data (write_data),
     .read_data  (read_data)
   );
+
+  // writes on consecutive edges carry one entry, and no read meets a write
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(update_write && write_taken && update_entry != write_data));
+      assert (!(write_due && read));
+    end
+  end
 
   // hold the key and place of the read
   always_ff @(posedge clk) begin

@@ -49,6 +49,7 @@ module tre_table_update
     OCCUPANT,
     OCCUPANT_WAIT,
     OCCUPANT_DECIDE,
+    WRITE_WAIT,
     RECORD,
     TEMPLATE
   } state_t;
@@ -401,7 +402,7 @@ module tre_table_update
         end
         DECIDE: begin
           if (commit) begin
-            state <= RECORD;
+            state <= WRITE_WAIT;
           end else begin
             state <= HASH;
           end
@@ -422,9 +423,16 @@ module tre_table_update
         end
         OCCUPANT_DECIDE: begin
           if (move_commit) begin
-            state <= RECORD;
+            state <= WRITE_WAIT;
           end else begin
             state <= OCCUPANT_WAIT;
+          end
+        end
+        // The ways write a commit at the next token edge, so the record
+        // token follows that write by the same two edges as a header.
+        WRITE_WAIT: begin
+          if (token_edge) begin
+            state <= RECORD;
           end
         end
         default: begin
