@@ -351,14 +351,18 @@ takes it whole. The regfile itself is written through the bit mask: a
 header writes only the sequence bits, a relocation only the epoch bits, and
 an install or a move the whole record.
 
-A token that changes entries writes them at its SRAM edge W (phase 1),
-reads records at W + 2 and writes them at W + 3, the same offsets as a
-header's entry read, record read and record write. A header that read the
-old entry reads its record before W + 3 and sees the old epoch. A header
-that read the new entry reads its record at W + 3 or later and sees the new
-epoch, through forwarding at W + 3. A relocation is therefore atomic, and
-the sequence number runs on through it. A move takes its record from the
-forwarded value, so the session's count continues at the new place.
+A token that changes entries issues its writes at its SRAM edge W (phase
+1). Each session way registers the write beside its SRAM at W and performs
+it at W + 2, the next phase-1 edge, so that the 128-bit entry crosses the
+slice in a cycle of its own. The token reads records at W + 4 and writes
+them at W + 5, two and three edges after the entry write, the same offsets
+as a header's record read and record write after its entry read. A header
+that read the old entry reads its record before W + 5 and sees the old
+epoch. A header that read the new entry reads its record at W + 5 or later
+and sees the new epoch, through forwarding at W + 5. A relocation is
+therefore atomic, and the sequence number runs on through it. A move takes
+its record from the forwarded value, so the session's count continues at
+the new place. The next command probes only after the write has landed.
 
 Update commands
 ~~~~~~~~~~~~~~~

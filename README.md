@@ -32,6 +32,11 @@ enables from in_valid and the write pointer only"), the last change to
 levels. Later RTL changes need a reason from a report, the review or a
 failing test, and are listed here.
 
+| change | reason |
+|---|---|
+| Slice and way hashes work on the scrambled key of the interface document, section "Slice selection and way hashes"; the command path registers the key before it hashes, a cycle more before each probe pass. | Review row P1, raised to serious: consecutive TEIDs all went to one slice and filled it poorly. |
+| Each session way registers the write enable, address and entry beside its SRAM and writes at the next token edge; the record token of a commit moves two cycles later with it. | Sign-off run signoff-slice-4: the worst slice paths ran from the update unit through the write-entry mux across the slice into the SRAM write data. |
+
 ## Targets
 
 Figures name the run that made them; the runs are recorded in
