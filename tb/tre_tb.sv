@@ -1436,6 +1436,7 @@ module tre_tb;
     do begin
       key = random32();
       key[31:29] = key[15:13] ^ 3'(slice);
+      key = unmix(key);
     end while (key_used.exists(key));
     key_used[key] = 1'b1;
     return key;
@@ -1519,6 +1520,7 @@ module tre_tb;
     foreach (pivots[i]) begin
       key[pivots[i]] = values[i] ^ (^(rows[i] & key));
     end
+    key = unmix(key);
     return 1'b1;
   endfunction
 
@@ -1816,6 +1818,7 @@ module tre_tb;
       if (choice < 6 || slice_keys[slice].size() == 0) begin
         built.key = header_random32();
         built.key[31:29] = built.key[15:13] ^ 3'(slice);
+        built.key = unmix(built.key);
       end else begin
         built.key = slice_keys[slice][header_below(slice_keys[slice].size())];
       end
