@@ -214,10 +214,10 @@ Slice
      - link registers, beat capture, TEID side band
    * - ``tre_way_hash``
      -
-     - four H3 hashes of the TEID, 8-bit index per way
+     - TEID scrambler and four H3 hashes of the scrambled key, 8-bit index per way
    * - ``tre_session_way`` (x4)
      - one ``fakeram_256x128`` each
-     - read in phase 0, key compare in the read cycle, write in phase 1
+     - read in phase 0, key compare in the read cycle, write registered beside the SRAM and landing at the next phase-1 edge
    * - ``tre_lookup_select``
      -
      - hit select, entry decode, miss flag
@@ -390,10 +390,13 @@ displacement. Every command finishes within 64 cycles.
 The load that one level of displacement reaches was measured by a
 simulation of the interface's install order on random keys of one slice:
 the first ``FULL`` came at 75% load on average over 200 fills (60% to 85%),
-against 47% without displacement. Keys allocated as consecutive TEIDs fill
-worse, because the H3 hashes are linear: the first ``FULL`` came at 36% to
-45% in five such fills. The TEID allocator should therefore scramble the
-TEIDs it hands out.
+against 47% without displacement. With linear hashes of the TEID itself,
+consecutive TEIDs filled a slice to only 36% to 45% before the first
+``FULL``, and 8,192 consecutive TEIDs all went to one slice. The slice and
+way hashes therefore work on the scrambled key given in Haldena-TRE
+interface, section "Slice selection and way hashes", which spreads
+ordered and strided TEIDs as it spreads random ones. The fill bench run
+measures this at the engine for each pattern.
 
 Templates and source addresses are written through a 256-bit staging
 register in every slice, filled by broadcast ``STAGE`` commands, and copied
