@@ -57,7 +57,6 @@ set synth_load_ff 3.9
 set synth_delay_ps 760
 
 # floorplan
-set target_utilization 0.52
 set macro_halo 1.08
 set die_margin_x 1.08
 set die_margin_y 2.16

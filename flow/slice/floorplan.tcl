@@ -156,30 +156,13 @@ proc build_floorplan {core_width} {
   return $row_area
 }
 
-# Size the core so that the cells take the starting utilization of the
-# rows that remain beside the macros and their halos. The width starts from
-# the core area less the macros and grows by the rows still missing, since
-# the halos take about the same area at any width. Keep the centre column
-# wide enough for the template with its halos and 2 um of rows on both
-# sides.
-set wanted_rows [expr {$std_area / $target_utilization}]
-set core_width [expr {ceil(($macro_area + $wanted_rows) / $core_height / (2 * $site_width)) * 2 * $site_width}]
-set centre_width [expr {$template_width + 4 * $macro_halo + 4.0}]
-set least_width [expr {ceil((2 * $way_width + $centre_width) / (2 * $site_width)) * 2 * $site_width}]
-set core_width [tcl::mathfunc::max $core_width $least_width]
-for {set pass 1} {1} {incr pass} {
-  set row_area [build_floorplan $core_width]
-  puts [format "floorplan: pass %d, core width %.3f um, rows %.0f um2, cells %.1f%% of the rows" \
-    $pass $core_width $row_area [expr {100.0 * $std_area / $row_area}]]
-  if {$row_area >= $wanted_rows} {
-    break
-  }
-  if {$pass == 4} {
-    error "floorplan: rows still short of [format %.0f $wanted_rows] um2 after $pass passes"
-  }
-  set missing [expr {($wanted_rows - $row_area) / $core_height}]
-  set core_width [expr {$core_width + ceil($missing / (2 * $site_width)) * 2 * $site_width}]
-}
+# Keep the outline frozen at RTL freeze (run slice-r6, sized for 52% of
+# the rows). The registered way writes and the TEID scrambler came later,
+# so the cells now start higher on the same rows.
+set core_width 95.256
+set row_area [build_floorplan $core_width]
+puts [format "floorplan: core width %.3f um, rows %.0f um2, cells %.1f%% of the rows" \
+  $core_width $row_area [expr {100.0 * $std_area / $row_area}]]
 foreach line $placements {
   puts "floorplan: $line"
 }
