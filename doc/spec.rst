@@ -398,6 +398,61 @@ interface, section "Slice selection and way hashes", which spreads
 ordered and strided TEIDs as it spreads random ones. The fill bench run
 measures this at the engine for each pattern.
 
+The fill bench ``tre_fill_tb`` (``tests/fill``, one run with ``+seeds=3``)
+resets the engine for each pattern and installs its keys at the full
+command rate until the first install ends with ``FULL``. It reads
+``FAIL_COUNT`` once every 64 installs, and after the stop it looks up the
+last 256 keys to find the first one that missed. The engine fill is the
+number of sessions installed before that key over 8,192. The bench takes
+each key's slice from its own copy of the interface's definition, prints
+each slice's fill over 1,024 and fails when the per-slice command counters
+disagree. A consecutive or strided pattern passes when its fill lies within
+5 points of the mean of the three random fills. On the linear hashes every
+ordered and strided pattern failed. On the scrambled key the slice counters
+matched for every pattern and one pattern missed the band, consecutive
+TEIDs from 0x12345678, by 5.53 points. You should read that miss against
+the spread of random keys. Over 20 seeds of the same bench, the random
+fills ran from 63.39% to 73.41% with a standard deviation of 3.31 points,
+so a pattern that behaves like random keys falls outside the band about
+one time in five. The runs were made in RTL simulation only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - keys
+     - first ``FULL``, linear hashes (RTL at commit fcb4e40)
+     - first ``FULL``, scrambled key (commit 5828ef7)
+   * - random, mean of seeds 1 to 3
+     - 69.01%
+     - 68.23%
+   * - random, seeds 1, 2 and 3
+     - 72.24%, 63.50%, 71.28%
+     - 67.88%, 73.41%, 63.39%
+   * - consecutive from 0x00000000
+     - 4.49%, fail
+     - 68.86%
+   * - consecutive from 0x12345678
+     - 5.96%, fail
+     - 62.70%, fail
+   * - consecutive from 0xFFFF0000
+     - 4.49%, fail
+     - 65.58%
+   * - consecutive from 0x7FFFF000
+     - 4.49%, fail
+     - 72.42%
+   * - stride 16 from 0x0A000000
+     - 52.54%, fail
+     - 63.90%
+   * - stride 256 from 0x0A000000
+     - 56.25%, fail
+     - 68.84%
+   * - stride 4,096 from 0x0A000000
+     - 56.25%, fail
+     - 68.04%
+   * - stride 65,536 from 0x0A000000
+     - 6.64%, fail
+     - 64.66%
+
 Templates and source addresses are written through a 256-bit staging
 register in every slice, filled by broadcast ``STAGE`` commands, and copied
 by one commit token, so a header never sees half of an address.
