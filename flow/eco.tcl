@@ -30,13 +30,14 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_r
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_layer_adjustment
 set_dont_use $dont_use
 
-# print slack at SS and FF
+# print slack at SS and FF and the slew misses
 proc report_corners {step} {
-  set setup [sta::worst_slack_scene [sta::find_scene ss] max]
-  set tns [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]
-  set hold [tcl::mathfunc::min [sta::worst_slack_scene [sta::find_scene ss] min] [sta::worst_slack_scene [sta::find_scene ff] min]]
-  puts [format "eco: %s: setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps" $step \
-    [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
+  set ss [sta::find_scene ss]
+  set ff [sta::find_scene ff]
+  puts [format "eco: %s: setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at FF, %.1f ps at SS, %d pins over the slew limit" $step \
+    [sta::time_sta_ui [sta::worst_slack_scene $ss max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $ss max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $ff min]] [sta::time_sta_ui [sta::worst_slack_scene $ss min]] \
+    [sta::max_slew_violation_count]]
 }
 report_corners "routed"
 
@@ -56,6 +57,46 @@ proc net_pins {} {
     dict set pins [$net getName] [lsort $entry]
   }
   return $pins
+}
+
+# Find the next stronger size of a cell in its own family and flavour.
+proc stronger_master {master} {
+  if {![regexp {^(.+)x(\d+)f?_(ASAP7_75t_\w+)$} [$master getName] -> family size flavour]} {
+    return ""
+  }
+  foreach step {2 3 4 5 6 8 10 11 12 13 16 20 24} {
+    if {$step <= $size} {
+      continue
+    }
+    foreach name [list ${family}x${step}_$flavour ${family}x${step}f_$flavour] {
+      set found [[ord::get_db] findMaster $name]
+      if {$found ne "NULL" && [$found getWidth] > [$master getWidth]} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+# Size up the drivers of the pins over the slew limit, one step each, and
+# return how many were sized.
+proc size_slew_drivers {} {
+  tee -quiet -variable text {report_check_types -max_slew -violators}
+  set sized {}
+  foreach {- name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      if {[dict exists $sized [$inst getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set master [stronger_master [$inst getMaster]]
+      if {$master ne ""} {
+        dict set sized [$inst getName] [$master getName]
+        replace_cell [$inst getName] [$master getName]
+      }
+    }
+  }
+  return [dict size $sized]
 }
 
 # take out the fill, and hold the tree buffers
@@ -78,11 +119,25 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair slew and setup, then hold in both modes with the kit's delay
-# cells, and setup once more. Shift mode holds scan_en high, so only there
-# do the scan paths get their hold buffers.
+# Size up the drivers of the pins over the slew limit first, one step
+# each, while the wires are freshly extracted. repair_design leaves scan
+# flops alone, since they are closed to it, and a net that it buffers keeps
+# its old wire until extraction, so it then sees misses that are gone. A
+# second step in a row put a BUFx24 on a net of 77 loads, whose input then
+# slowed its own driver.
 global_route -start_incremental
-repair_design
+puts "eco: [size_slew_drivers] slew drivers sized up"
+report_corners "drivers sized"
+
+# Repair slew with margin, since the new wires of buffered nets are only
+# estimated here. Then setup, hold in both modes with the kit's delay
+# cells, slew again for the delay cells, and setup once more. Shift mode
+# holds scan_en high, so only there do the scan paths get their hold
+# buffers.
+set slew_margin 20
+set cap_margin 20
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+report_corners "slew repaired"
 repair_timing -setup -setup_margin $setup_margin -max_passes 10
 report_corners "setup repaired"
 unset_dont_use [get_lib_cells */$hold_cells]
@@ -92,6 +147,8 @@ foreach mode {func shift} {
 }
 set_dont_use [get_lib_cells */$hold_cells]
 read_constraints func
+report_corners "hold repaired"
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_passes 10
 report_corners "repaired"
 
@@ -116,9 +173,10 @@ foreach inst $tree_cells {
 check_placement
 
 # Route globally again the nets whose pins changed or moved. Then take the
-# wires off every net and route them all in detail from the guides: routing
-# only the changed nets stopped in the router's third pass on a scan pin of
-# an untouched flop that had no access point left (DRT-1231).
+# wires off every net and route them all in detail from the guides. This
+# router routes every net that has a guide afresh, kept wire or not, so
+# with only the changed nets' wires taken off the old wires stayed beside
+# the new routes, and 3,114 violations remained after 20 passes.
 set after [net_pins]
 set rerouted 0
 foreach net [$block getNets] {
@@ -165,5 +223,6 @@ write_spef $build_dir/eco.spef
 foreach scene {ss ff} {
   read_spef -corner $scene $build_dir/eco.spef
 }
+report_corners "routed again"
 set report_stage eco
 source flow/route_reports.tcl
