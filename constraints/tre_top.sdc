@@ -66,6 +66,14 @@ foreach sram {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64} {
   }
 }
 
+# The slice's timing views carry one arc for each output, taken from the
+# slice's late analysis with its 1.05 derate. Early paths out of a slice
+# therefore take 0.95 / 1.05 of that arc, which is what flat timing gives.
+set slice_views [get_lib_cells -quiet */tre_slice]
+if {[llength $slice_views]} {
+  set_timing_derate -early -cell_delay [expr {0.95 / 1.05}] $slice_views
+}
+
 # port delays from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
@@ -106,6 +114,15 @@ set_input_delay {*}$fab_outside -max $fab_scan_delay [get_ports scan_in[$fabric_
 set_input_delay {*}$fab_outside -min 0 [get_ports scan_in[$fabric_chain]]
 set_output_delay {*}$fab_outside -max $fab_scan_delay [get_ports scan_out[$fabric_chain]]
 set_output_delay {*}$fab_outside -min 0 [get_ports scan_out[$fabric_chain]]
+if {$mode eq "func"} {
+  # Cut the scan inputs in functional mode. scan_en is held low in every
+  # functional mode, so no scan flop selects its scan input there, and the
+  # bench asserts that scan_en stays low through every functional run.
+  set_false_path -from [get_ports scan_in*]
+  # Cut the scan outputs in functional mode. They are sampled only while
+  # shifting, and with scan_en held low no functional run shifts.
+  set_false_path -to [get_ports scan_out*]
+}
 
 # resets
 set reset_pins [get_ports {core_rst_n fab_rst_n}]

@@ -15,9 +15,13 @@ sdc = ["constraints/tre_top.sdc"]
 name = "shift"
 sdc = ["constraints/tre_top.sdc"]
 
-# scan ports: shift timing only, a third of the shift period each way
+# Scan ports are timed in shift mode only, a third of the shift period each
+# way. scan_en is held low in every functional mode, so no scan flop selects
+# its scan input there. The bench asserts that scan_en stays low through
+# every functional run.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
 input_pct = [0, 30]
 output_pct = [0, 30]
 

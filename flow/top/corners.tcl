@@ -61,3 +61,13 @@ proc route_globally {report} {
   puts "$::stage_name: global route overflow $overflow"
   return $overflow
 }
+
+# Repair slew, capacitance and wire length with scan_en and scan_mode free,
+# since repair leaves a net under case analysis alone. Reading the SDC again
+# holds them once more.
+proc repair_design_free {mode args} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  puts "$::stage_name: scan_en and scan_mode free for repair"
+  repair_design {*}$args
+  read_constraints $mode
+}

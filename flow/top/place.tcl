@@ -3,6 +3,7 @@
 set stage_name place
 source flow/common.tcl
 source flow/top/settings.tcl
+source flow/top/corners.tcl
 load_stage scan
 set block [ord::get_db_block]
 
@@ -47,10 +48,11 @@ source flow/fanout.tcl
 buffer_tree scan_en
 buffer_logic_inputs scan_en
 
-# repair slew, capacitance and wire length
+# Repair slew, capacitance and wire length with scan_en free, so that the
+# trunk from its port buffer across the die gets repeaters for its length.
 puts "place: repair design"
 estimate_parasitics -placement
-repair_design
+repair_design_free func
 puts "place: repair timing"
 repair_timing -setup -max_passes 10
 

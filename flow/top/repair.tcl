@@ -41,9 +41,9 @@ foreach net [$block getNets] {
 }
 puts "repair: [llength $tree_cells] tree buffers held"
 
-# repair slew and setup
+# repair slew with scan_en free, then setup
 puts "repair: repair design"
-repair_design
+repair_design_free func
 puts "repair: repair setup"
 repair_timing -setup -setup_margin $setup_margin -max_passes 10
 report_corners "after setup repair" func
