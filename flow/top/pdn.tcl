@@ -23,10 +23,14 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M7 straps over the whole block, landing on the spine's M6 straps and the
-# slices' M6 supply pins, under an M8 and M9 mesh.
-set top_strap_spacing [expr {$top_strap_pitch / 2 - $top_strap_width}]
+# slices' M6 supply pins, under an M8 and M9 mesh. The straps come every
+# slice strap pitch, not every two: at 10.8 um the ends of a slice's M6 pins
+# lay up to 10 um from the nearest via, and that run of pin carried most of
+# the top's drop.
+set landing_pitch $strap_pitch
+set top_strap_spacing [expr {$landing_pitch / 2 - $top_strap_width}]
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
-add_pdn_stripe -grid core -layer M7 -width $top_strap_width -spacing $top_strap_spacing -pitch $top_strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $top_strap_width -spacing $top_strap_spacing -pitch $landing_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 1.0
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
