@@ -216,6 +216,26 @@ xcheck:
 xcheck-bad:
 	$(call xcheck_run,bad,$(filter-out rtl/tre_reset_sync.sv,$(TOP_RTL)) tests/xcheck/bad/tre_reset_sync.sv)
 
+# Session table fill for ordered and strided TEIDs against random ones,
+# in RTL simulation. It runs on its own, not as a sign-off bench, because
+# its 5-point band is narrower than the spread of random fills and one
+# pattern misses it.
+FILL := $(BUILD)/fill
+FILL_BENCH := tests/fill/tre_fill_tb.sv
+
+$(FILL)/compile.sha: $(TOP_RTL) $(wildcard tb/macros/*.v) $(FILL_BENCH) FORCE
+	$(stamp)
+$(FILL)/obj/fill_bench: $(FILL)/compile.sha
+	@echo "fill: compile"
+	$(TIME) $(VERILATOR) --binary --timing -j $(NUM_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module tre_fill_tb \
+	  --Mdir $(FILL)/obj -o fill_bench $(TOP_RTL) $(wildcard tb/macros/*.v) $(FILL_BENCH) > $(FILL)/verilator.log 2>&1 \
+	  || { tail -n 30 $(FILL)/verilator.log; exit 1; }
+
+.PHONY: fill-bench
+fill-bench: $(FILL)/obj/fill_bench
+	$< +seeds=3 +period_ns=1.0 2>&1 | tee $(FILL)/fill.log | grep -E '^(fill|FIGURE|BENCH)'
+	grep -q '^BENCH PASS' $(FILL)/fill.log
+
 # scan shift simulation of the netlists of one stage, placed by default
 VERILATOR ?= verilator
 SCAN_STAGE ?= place
@@ -276,3 +296,4 @@ $(eval $(call scan_sim_level,tre_top,tre_top,$(SCAN_SIM)/tre_slice/netlist.v,-DS
 slice-scan-sim: tre_slice-scan-sim
 slice-scan-sim-bad: tre_slice_bad-scan-sim
 top-scan-sim: tre_top-scan-sim
+-include flow/kit.mk

@@ -398,7 +398,7 @@ interface, section "Slice selection and way hashes", which spreads
 ordered and strided TEIDs as it spreads random ones. The fill bench run
 measures this at the engine for each pattern.
 
-The fill bench ``tre_fill_tb`` (``tests/fill``, one run with ``+seeds=3``)
+The fill bench ``tre_fill_tb`` (``tests/fill``, ``make fill-bench``, one run with ``+seeds=3``)
 resets the engine for each pattern and installs its keys at the full
 command rate until the first install ends with ``FULL``. It reads
 ``FAIL_COUNT`` once every 64 installs, and after the stop it looks up the

@@ -100,6 +100,7 @@ step top-floorplan env LEVEL=tre_top ODB=build/tre_top/final.odb openroad -no_in
 step slice-vt python3 scripts/vt_share.py build/tre_slice/views/tre_slice.v
 step top-vt python3 scripts/vt_share.py build/tre_top/final.v
 step xcheck make "${make_flags[@]}" xcheck
+step fill-bench make "${make_flags[@]}" fill-bench
 step slice-scan-sim make "${make_flags[@]}" SCAN_STAGE=final slice-scan-sim
 step top-scan-sim make "${make_flags[@]}" SCAN_STAGE=final top-scan-sim
 step flat-timing make "${make_flags[@]}" flat-timing

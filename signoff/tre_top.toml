@@ -83,9 +83,3 @@ reason = "reset pins into their domain's synchronizer, and each synchronized res
 scheme = "qualified"
 from = ["u_cmd_cdc.entry", "u_cmd_cdc.holding", "read_address"]
 reason = "FIFO words and held read address and data, loaded under enables from the synchronized pointer and toggles"
-
-# session table fill for consecutive and strided TEIDs against random ones
-[[extra_bench]]
-top = "tre_fill_tb"
-files = ["tests/fill/tre_fill_tb.sv"]
-plusargs = ["+seeds=3"]
