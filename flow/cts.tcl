@@ -261,6 +261,25 @@ dict for {macro iterms} $macro_clock_pins {
   lappend macro_buffers $macro $buffer
   puts [format "cts: %s clocked beside %s, %.1f um away" [$macro getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
+
+# Clock each session way's write register from its SRAM's own leaf, behind
+# the write gate. The register then captures the entry from the centre
+# column a gate and a tree level after the SRAM's edge, and launches into
+# the SRAM after it, so neither side needs hold delay. On the register tree
+# it came 150 ps before the update logic's flops at SS (run slice-r8).
+foreach {macro buffer} $macro_buffers {
+  if {![regexp {^(g_way\\?\[[0-9]+\\?\]\.u_way)\.u_sram\.u_macro$} [$macro getName] -> way]} {
+    continue
+  }
+  set gate [$block findInst $way.u_write_gate.u_icg]
+  if {$gate eq "NULL"} {
+    error "cts: no write gate $way.u_write_gate.u_icg"
+  }
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [[$buffer findITerm Y] getNet]
+  puts "cts: [$gate getName] clocked from [$buffer getName]"
+}
 estimate_parasitics -placement
 
 # worst setup and hold slack at an SRAM's data inputs, in ps
