@@ -10,11 +10,11 @@ synth = "$build/tre_slice/synth.v"
 odb = "$build/tre_slice_eco/final.odb"
 gds = "$build/tre_slice_eco/final.gds"
 
-# The kit update changes no function: the ECO swaps barred cells for
-# twins, resizes and buffers. Outline, pins and ports stay as frozen.
+# what the ECO holds of the frozen slice
 [frozen]
 start = "$build/tre_slice/final.odb"
-keep = ["outline", "pins", "ports", "logic"]
+keep = ["outline", "pins", "pin_order", "ports", "logic", "clock_tree"]
+reason = "the ECO swaps barred cells for their twins, resizes and adds buffers, and legalization moves the neighbours of resized cells, so placement is not kept; the project's own check holds the macros"
 
 # the release's wire capacitance, one rule set at every corner
 [[corner]]

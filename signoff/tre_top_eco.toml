@@ -11,12 +11,11 @@ synth = "$build/tre_top/synth.v"
 odb = "$build/tre_top_eco/final.odb"
 gds = "$build/tre_top_eco/final.gds"
 
-# The kit update changes no function: the ECO swaps barred cells for
-# twins, resizes and buffers. Outline, pins and ports stay as frozen, and
-# the slices keep their places, which the slice's own ECO holds inside.
+# what the ECO holds of the frozen top
 [frozen]
 start = "$build/tre_top/final.odb"
-keep = ["outline", "pins", "ports", "logic"]
+keep = ["outline", "pins", "pin_order", "ports", "logic", "clock_tree"]
+reason = "the ECO swaps barred cells for their twins, resizes and adds buffers, and legalization moves the neighbours of resized cells, so placement is not kept; the project's own check holds the macros"
 
 # the release's wire capacitance, one rule set at every corner
 [[corner]]
