@@ -77,7 +77,7 @@ def main():
         change = f"{100 * (scaled / share - 1):+.1f}%" if share > 1e-6 else "-"
         lines.append(f"{layer:<5}  {length:7.2f}  {share:9.4f}  {scaled:8.4f}  {change}")
     rest = before - sum(row[2] for row in rows)
-    lines.append(f"pins and vias     {rest:9.4f}  {rest:8.4f}")
+    lines.append(f"rest              {rest:9.4f}  {rest:8.4f}")
     lines.append(f"total            {before:9.4f}  {expected:8.4f}  {100 * (expected / before - 1):+.2f}% expected")
     lines.append(f"extracted with the scaled rules: {after:.4f} fF, {100 * (after / before - 1):+.2f}%")
     with open(f"{out}/kit_net.txt", "w") as report:

@@ -3,6 +3,7 @@
 # Usage: openroad -exit scripts/kit_net.tcl with ODB, RULES (pairs of tag and
 # rules file) and OUT set, NET optional.
 source flow/settings.tcl
+set_thread_count $threads
 read_lef $tech_lef
 foreach path [concat $cell_lefs $macro_lefs] {
   read_lef $path
