@@ -37,12 +37,19 @@ top-grt: $(TOP)/grt.odb
 TOP_TIMING := $(TOP_FLOW) flow/top/corners.tcl constraints/tre_top.sdc $(TOP_SLICE_LIBS)
 $(eval $(call openroad_stage,tre_top,repair,flow/top/repair.tcl,$(TOP_TIMING) $(TOP)/grt.odb))
 $(eval $(call openroad_stage,tre_top,route,flow/top/detail.tcl,$(TOP_TIMING) $(TOP)/repair.odb))
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/route.odb
+$(TOP)/route.spef: $(TOP)/route.odb
 	@test -f $@
 
-.PHONY: top-repair top-route
+# repair on the extracted wires, with a detailed route of the changed nets,
+# which gives the final database, DEF, netlist and parasitics
+$(eval $(call openroad_stage,tre_top,eco,flow/top/eco.tcl,$(TOP_TIMING) $(TOP)/route.odb $(TOP)/route.spef))
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/eco.odb
+	@test -f $@
+
+.PHONY: top-repair top-route top-eco
 top-repair: $(TOP)/repair.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 
 # Stream-out, with the routed slice's own GDS in place of its abstract.
 # The slice's GDS comes from its own flow, which this target never starts.
@@ -71,11 +78,3 @@ top-timing-bad:
 	@mkdir -p $(TOP)/logs
 	! BUILD_DIR=$(TOP) STAGE=$(TOP_TIMING_STAGE) IDEAL_CLOCKS=1 $(OPENROAD) -no_init -exit scripts/top_timing.tcl > $(TOP)/logs/timing_bad.log 2>&1
 	grep '^timing: FAIL' $(TOP)/logs/timing_bad.log
-
-# Timing repair on the routed top, with its own detailed route of the
-# changed nets, written to eco/ beside the routed database.
-.PHONY: top-eco
-top-eco: $(TOP)/final.odb $(TOP)/final.spef
-	@mkdir -p $(TOP)/eco $(TOP)/logs
-	DESIGN=tre_top BUILD_DIR=$(TOP) ECO_DIR=$(TOP)/eco $(OPENROAD) -no_init -exit flow/top/eco.tcl 2>&1 \
-	  | tee $(TOP)/logs/eco.log | $(PROGRESS)

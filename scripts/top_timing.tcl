@@ -32,7 +32,7 @@ if {[file exists $slice_view]} {
 read_db $build_dir/$stage.odb
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
-if {[file exists $build_dir/$stage.spef] && $stage eq "final"} {
+if {[file exists $build_dir/$stage.spef]} {
   read_spef $build_dir/$stage.spef
   puts "timing: read $build_dir/$stage.odb and $stage.spef at $corner"
 } else {

@@ -44,21 +44,17 @@ check_placement
 global_connect
 check_supply
 
-# write the databases and the netlist without fill and taps
+# Write the database, then extract, since extraction drops the router's
+# patches. Each corner reads the SPEF of its own, as one read left hold at
+# FF 6 ps off.
 write_db $build_dir/route.odb
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/final.v
-puts "route: wrote $build_dir/route.odb, final.odb, final.def and final.v"
-
-# Extract after writing, since extraction drops the router's patches. Each
-# corner reads the SPEF of its own, as one read left hold at FF 6 ps off.
+puts "route: wrote $build_dir/route.odb"
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/final.spef
+write_spef $build_dir/route.spef
 foreach scene {ss ff} {
-  read_spef -corner $scene $build_dir/final.spef
+  read_spef -corner $scene $build_dir/route.spef
 }
-puts "route: wrote $build_dir/final.spef"
+puts "route: wrote $build_dir/route.spef"
 
 # report both modes at both corners
 set summary {}

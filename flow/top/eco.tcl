@@ -1,20 +1,19 @@
-# Top routed timing repair
+# Top routed repair
 
 set stage_name eco
 source flow/common.tcl
 source flow/top/settings.tcl
 source flow/top/corners.tcl
 set report_dir $build_dir/reports
-set eco_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : $build_dir}]
-file mkdir $report_dir $eco_dir
+file mkdir $report_dir
 
 # read the routed top and its extracted wires at each corner
 read_corners
-read_db $build_dir/final.odb
+read_db $build_dir/route.odb
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/final.spef
+  read_spef -corner $corner $build_dir/route.spef
 }
-puts "eco: read $build_dir/final.odb and final.spef at SS and FF"
+puts "eco: read $build_dir/route.odb and route.spef at SS and FF"
 set block [ord::get_db_block]
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -25,6 +24,7 @@ foreach {layer adjustment} $top_layer_adjustments {
 set_dont_use $dont_use
 read_mode func
 report_corners "routed" func
+puts "eco: routed, [sta::max_slew_violation_count] pins over the slew limit"
 
 # Note each net's pins and where they lie, to find the nets that repair
 # and legalization touch.
@@ -42,6 +42,33 @@ proc net_pins {} {
     dict set pins [$net getName] [lsort $entry]
   }
   return $pins
+}
+
+# Find the nets that a router message names, by net, pin or instance.
+proc named_nets {text} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach word [regexp -all -inline {[^\s(),:;'"]+} $text] {
+    set net [$block findNet $word]
+    if {$net ne "NULL"} {
+      lappend nets $net
+      continue
+    }
+    set iterm [$block findITerm $word]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+      continue
+    }
+    set inst [$block findInst $word]
+    if {$inst ne "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
 }
 
 # take out the fill, and hold the tree buffers
@@ -63,15 +90,34 @@ foreach net [$block getNets] {
     }
   }
 }
+puts "eco: [llength $tree_cells] tree buffers held"
 
-# repair setup, hold with the kit's delay cells, and setup again
+# Repair slew with margin, since the new wires of buffered nets are only
+# estimated here. Then setup at SS, hold at SS and FF in both modes with
+# the kit's delay cells, slew again for the delay cells, and setup once more.
+set slew_margin 20
+set cap_margin 20
 global_route -start_incremental
+puts "eco: repair design"
+repair_design_free func -slew_margin $slew_margin -cap_margin $cap_margin
+report_corners "slew repaired" func
+puts "eco: slew repaired, [sta::max_slew_violation_count] pins over the slew limit"
+puts "eco: repair setup"
 repair_timing -setup -setup_margin $setup_margin -max_passes 10
+report_corners "setup repaired" func
+puts "eco: repair hold"
 unset_dont_use [get_lib_cells */$hold_cells]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+foreach mode {func shift} {
+  read_mode $mode
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+}
 set_dont_use [get_lib_cells */$hold_cells]
+read_mode func
+report_corners "hold repaired" func
+repair_design_free func -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_passes 10
 report_corners "repaired" func
+puts "eco: repaired, [sta::max_slew_violation_count] pins over the slew limit"
 
 # Legalize only new and resized cells; the others are locked, so that
 # their wires stay.
@@ -93,7 +139,7 @@ foreach inst $tree_cells {
 }
 check_placement
 
-# route again every net whose pins changed or moved
+# take the wires off the nets whose pins changed or moved, and route them globally
 set after [net_pins]
 set rerouted 0
 foreach net [$block getNets] {
@@ -109,34 +155,78 @@ foreach net [$block getNets] {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-# fill and route the changed nets in detail
+# fill
 filler_placement $fill_cells
 check_placement
 global_connect
 check_supply
-puts "eco: detailed route on $threads threads"
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+
+# Route the changed nets in detail. The router can stop on a pin of an
+# untouched net that has no access point left (DRT-1231); the wires of the
+# nets it names are then taken off too, and it runs again.
+set route_attempts 4
+set detail_route_iterations 19
+for {set attempt 1} {1} {incr attempt} {
+  puts "eco: detailed route, attempt $attempt, on $threads threads"
+  set log ""
+  if {![catch {tee -variable log [list detailed_route -droute_end_iter $detail_route_iterations -output_drc $report_dir/eco_drc.rpt -verbose 1]} message]} {
+    break
+  }
+  set lines [regexp -all -inline -line {^.*DRT-1231.*$} $log]
+  set nets [named_nets [join $lines \n]]
+  if {![llength $lines] || ![llength $nets] || $attempt == $route_attempts} {
+    error "eco: detailed route failed on attempt $attempt ($message): [join $lines {; }]"
+  }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: DRT-1231 on [llength $nets] nets, first [[lindex $nets 0] getName], their wires taken off"
+}
 set handle [open $report_dir/eco_drc.rpt]
 set violations [regexp -all {violation type:} [read $handle]]
 close $handle
 puts "eco: $violations router violations"
+check_placement
 global_connect
 check_supply
 
-write_db $eco_dir/final.odb
-write_def $eco_dir/final.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $eco_dir/final.v
+# Write the databases and the netlist without fill and taps before
+# extracting, since extraction drops the router's patches.
+write_db $build_dir/eco.odb
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/final.v
+puts "eco: wrote $build_dir/eco.odb, final.odb, final.def and final.v"
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $eco_dir/final.spef
-puts "eco: wrote final.odb, final.def, final.v and final.spef in $eco_dir"
+write_spef $build_dir/final.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/final.spef
+}
+puts "eco: wrote $build_dir/final.spef"
 
 # report both modes at both corners with the new parasitics
-foreach corner {ss ff} {
-  read_spef -corner $corner $eco_dir/final.spef
-}
+set summary {}
 foreach mode {func shift} {
   read_mode $mode
-  report_corners "after repair" $mode
-  report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $report_dir/eco_$mode.setup.rpt
-  report_checks -path_delay min -scenes ff -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $report_dir/eco_$mode.hold.rpt
+  set prefix $report_dir/eco_$mode
+  report_checks -path_delay max -scenes ss -group_path_count 20 -format end > $prefix.setup.rpt
+  report_checks -path_delay max -scenes ss -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $prefix.setup.rpt
+  report_checks -path_delay min -group_path_count 20 -format end > $prefix.hold.rpt
+  report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $prefix.hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.drv.rpt
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    lappend summary [format "reports: eco %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $mode [string toupper $corner] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    puts [lindex $summary end]
+  }
 }
+lappend summary "reports: eco [sta::max_slew_violation_count] pins over the slew limit"
+lappend summary "reports: eco $violations router violations"
+puts [join [lrange $summary end-1 end] \n]
+set handle [open $report_dir/eco.txt w]
+puts $handle [join $summary \n]
+close $handle
