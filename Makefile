@@ -180,6 +180,9 @@ top-synth: $(TOP)/synth.v
 # the project's own layout and timing checks
 -include flow/checks.mk
 
+# layout pictures of the routed levels
+-include flow/pictures.mk
+
 # continuous integration: sign-off function checks, the slice through
 # placement, the early checks and the project's own checks
 .PHONY: ci
