@@ -92,11 +92,11 @@ for state in $states; do
     tre_top_frozen)
       dir=$build/tre_top
       add "$dir/final.gds" tre_top.gds "tre_top gds" scripts/gds.py "$dir/gds.sha" "$dir/logs/gds.log"
-      add "$dir/final.v" tre_top.v "tre_top route" flow/top/detail.tcl "$dir/route.sha" "$dir/logs/route.log"
+      add "$dir/final.v" tre_top.v "tre_top eco" flow/top/eco.tcl "$dir/eco.sha" "$dir/logs/eco.log"
       for corner in SS TT FF; do
-        add "$dir/final.spef" "tre_top_$corner.spef" "tre_top route, the kit's one rule set" flow/top/detail.tcl "$dir/route.sha" "$dir/logs/route.log"
+        add "$dir/final.spef" "tre_top_$corner.spef" "tre_top eco, the kit's one rule set" flow/top/eco.tcl "$dir/eco.sha" "$dir/logs/eco.log"
       done
-      add_sdc tre_top "$dir" "$dir/final.odb" "$dir/final.spef" "$dir/route.sha" \
+      add_sdc tre_top "$dir" "$dir/final.odb" "$dir/final.spef" "$dir/eco.sha" \
         SLICE_LEF=$build/tre_slice/views/tre_slice.lef SLICE_LIB=$build/tre_slice/views/tre_slice_ss.lib
       ;;
     tre_top_eco)
