@@ -62,7 +62,11 @@ again (2,089 s, against 2,483 s for the first, 12.6 GB at most)::
     reports: kit_eco_final func FF: setup WNS 201.8 ps, TNS 0.0 ps, hold WNS 5.0 ps, TNS 0.0 ps
 
 The gap between estimate and extraction stayed at 57 ps, so the second
-round gained little. The worst slew pin, ``_28098_/B1`` at 809 ps, ends
+round gained little. A second round with a 60 ps setup margin was started
+on a copy of the first round's database (estimate +60.2 ps, 19 cells added,
+766 nets touched). Its router had 4,142 violations after the first pass,
+and the process ended in the second pass without a message, so no figure
+came of it and the ECO keeps the flow's 10 ps margin. The worst slew pin, ``_28098_/B1`` at 809 ps, ends
 net10268, a 365.6 um net with one load behind the wire buffer
 ``wire10269``, which neither round's ``repair_design`` mended.
 
