@@ -12,7 +12,7 @@ TOP_FLOW := flow/top/settings.tcl
 $(eval $(call openroad_stage,tre_top,floorplan,flow/top/floorplan.tcl,$(TOP_FLOW) $(TOP)/synth.v $(TOP_SLICE_LEF)))
 $(eval $(call openroad_stage,tre_top,pdn,flow/top/pdn.tcl,$(TOP_FLOW) $(TOP)/floorplan.odb))
 $(eval $(call openroad_stage,tre_top,scan,flow/scan.tcl,$(TOP)/pdn.odb))
-$(eval $(call openroad_stage,tre_top,place,flow/top/place.tcl,$(TOP_FLOW) flow/stitch.tcl flow/fanout.tcl constraints/tre_top.sdc $(TOP_SLICE_LIB) $(TOP)/scan.odb))
+$(eval $(call openroad_stage,tre_top,place,flow/top/place.tcl,$(TOP_FLOW) flow/top/corners.tcl flow/stitch.tcl flow/fanout.tcl constraints/tre_top.sdc $(TOP_SLICE_LIB) $(TOP)/scan.odb))
 
 .PHONY: top-floorplan top-pdn top-scan top-place top-early
 top-floorplan: $(TOP)/floorplan.odb
@@ -26,7 +26,7 @@ top-early: $(TOP)/synth.v
 	$(SIGNOFF) run signoff/tre_top.toml --early $(TOP)/synth.v
 
 # clock tree and global route
-$(eval $(call openroad_stage,tre_top,cts,flow/top/cts.tcl,$(TOP_FLOW) constraints/tre_top.sdc $(TOP_SLICE_LIBS) $(TOP)/place.odb))
+$(eval $(call openroad_stage,tre_top,cts,flow/top/cts.tcl,$(TOP_FLOW) flow/top/corners.tcl constraints/tre_top.sdc $(TOP_SLICE_LIBS) $(TOP)/place.odb))
 $(eval $(call openroad_stage,tre_top,grt,flow/top/route.tcl,$(TOP_FLOW) constraints/tre_top.sdc $(TOP_SLICE_LIBS) $(TOP)/cts.odb))
 
 .PHONY: top-cts top-grt

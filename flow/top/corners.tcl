@@ -71,3 +71,43 @@ proc repair_design_free {mode args} {
   repair_design {*}$args
   read_constraints $mode
 }
+
+# Check the constraints as check_constraints does, but let through the
+# endpoints that are unconstrained in functional mode only because the
+# scan inputs are cut there. Every other finding still stops the stage.
+proc check_top_constraints {mode} {
+  tee -variable log {check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -multiple_clock -generated_clocks}
+  set scan_inputs [lmap port [get_ports scan_in*] {get_full_name $port}]
+  set section ""
+  set findings {}
+  set cut 0
+  foreach line [split $log \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![string match "  *" $line]} {
+      set section $line
+      if {![string match "*unconstrained endpoints*" $section]} {
+        lappend findings $line
+      }
+      continue
+    }
+    set name [string trim $line]
+    if {$mode eq "func" && [string match "*unconstrained endpoints*" $section]} {
+      set starts [lmap start [get_fanin -to [get_pins $name] -startpoints_only -flat] {get_full_name $start}]
+      set others [lmap start $starts {expr {$start in $scan_inputs ? [continue] : $start}}]
+      if {[llength $starts] && ![llength $others]} {
+        incr cut
+        continue
+      }
+    }
+    lappend findings "$section $name"
+  }
+  if {[llength $findings]} {
+    foreach finding $findings {
+      puts "$::stage_name: $finding"
+    }
+    error "$::stage_name: check_setup in $mode mode is not clean"
+  }
+  puts "$::stage_name: check_setup clean in $mode mode, $cut endpoints fed only by the cut scan inputs"
+}

@@ -3,6 +3,7 @@
 set stage_name cts
 source flow/common.tcl
 source flow/top/settings.tcl
+source flow/top/corners.tcl
 
 # read kit views at SS and FF
 read_lef $tech_lef
@@ -173,7 +174,7 @@ check_placement
 global_connect
 check_supply
 if {$slice_timed} {
-  check_constraints func
+  check_top_constraints func
 } else {
   puts "cts: constraint check left out, since the slices have no timing model"
 }

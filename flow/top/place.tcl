@@ -38,7 +38,7 @@ report_tns
 # stitch scan chains by place
 source flow/stitch.tcl
 if {$slice_timed} {
-  check_constraints func
+  check_top_constraints func
 } else {
   puts "place: constraint check left out, since the slices have no timing model"
 }
