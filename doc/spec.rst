@@ -501,15 +501,27 @@ The values are those of runs slice-r6 and top-r3. The plan's first estimate
 was 86 x 172 um for a slice and 395 x 388 um for the top; the slice's cell
 area came out larger, so the top is wider.
 
-The slice starts at 52% utilization of its rows, counted on the netlist
-after the scan swap (SDFHx1 is 0.365 um2 against 0.292 for DFFHQNx1). The
-rows are those left beside the macros and their 1.08 um halos, so the
-width is found in two passes: the first floorplan measures the rows at the
-width that the core area less the macros would give, and the second adds
-the rows still missing. Hold buffers at the 1,392 SRAM inputs (50 ps of
-hold each), the clock tree and repair come later and take the rows to
-about 69%. The height fits two session SRAMs stacked, so the width follows
-from the area.
+The outline was sized for 52% utilization of the rows, counted on the
+netlist after the scan swap (SDFHx1 is 0.365 um2 against 0.292 for
+DFFHQNx1). The rows are those left beside the macros and their 1.08 um
+halos, so the width was found in two passes: the first floorplan measured
+the rows at the width that the core area less the macros would give, and
+the second added the rows still missing. The outline has been frozen
+since, and the flow keeps the core at 95.256 um. The registered way writes
+and the TEID scrambler, added after the freeze, brought the cells to 4,035
+um2 after the scan swap, so the slice now starts at 57.9% of the same rows
+(run slice-r8). The floorplan check bars a start above 60%: runs slice-r3
+and slice-r4 began at 60.6% and did not route. Hold buffers at the SRAM
+inputs (50 ps of hold each), the clock tree and repair come later and take
+the rows to about 70%. The height fits two session SRAMs stacked, so the
+width follows from the area.
+
+.. figure:: images/slice_layout.png
+   :width: 100%
+
+   The routed slice of run slice-r6 with its nine SRAMs (left) and the
+   standard-cell area in 5 um bins (right), drawn from its DEF by
+   ``make pictures`` (``scripts/layout_picture.py``), a generated picture.
 
 In the slice, the four session ways stand in two stacks along the west
 and east edges (west stack MY, east stack R0), with their pins facing the
