@@ -109,9 +109,9 @@ before it routed again, at a cost of 2,453 cells::
 
 The last setup round undid part of the hold repair (-51.6 ps at FF), and
 60 pins stayed over the slew limit. The new route of every net then
-started from 37,121 violations and fell only to 20,069, 19,527 and 16,155
-over three passes of about ten minutes each, against 16,592 and 4,328 for
-the first route. The stage was stopped after the fourth pass.
+started from 37,121 violations and fell only to 20,069, 19,527, 16,155
+and 15,400 over four passes of about ten minutes each, against 16,592 and
+4,328 for the first route. The stage was stopped in its sixth pass.
 
 Not done or not checked
 -----------------------
