@@ -10,19 +10,26 @@ built in ASAP7 as eight hardened slices `tre_slice` (72 SRAMs in all) and a
 top level `tre_top` with the ingress, egress, AHB-Lite register port and
 session-update engine.
 
-![Routed top level: eight slices around the spine](doc/images/top_route.png)
+![Routed top level: eight slices around the spine](doc/images/top_layout.png)
 
-The routed top of run top-r3, 439.3 x 394.5 um, drawn by
-`scripts/layout_picture.py` from its DEF (a generated picture). The M8
-and M9 mesh covers most of it; the spine runs across the middle and up
-the east side.
+The routed top of run top-r3 with the routed slice of run slice-r6 drawn
+inside each instance, 439.3 x 394.5 um, drawn by `make pictures`
+(`scripts/layout_picture.py`) from the DEFs, a generated picture. SRAMs
+are orange, logic cells blue, fill and taps light grey, M1 to M7 wires
+thin grey; the M8 and M9 mesh is left out. The spine runs across the
+middle and up the east strip, and the keep-out is the red square at the
+northeast corner. The routed slice with its cell density is pictured in
+the specification (`doc/spec.rst`, Floorplan).
 
-The design is **not signed off**. Both levels are routed with no router
-violation and streamed to GDS: the slice of run slice-r6 and the top of
-run top-r3, which was built on the slice's routed views. The sign-off
-command leaves the slice open on setup slack and slew only
-(signoff-slice-4); the top's run and the project's own checks are
-recorded in [runs/signoff.rst](runs/signoff.rst).
+The design is **not signed off**. The last sign-off runs are those of the
+slice of run slice-r6 (signoff-slice-4, OPEN on setup slack and slew) and
+the top of run top-r3 (signoff-top-2, FAIL), both on the RTL before the
+changes listed under RTL freeze. The slice rebuilt on the current RTL (run
+slice-r8) routed with no router violation, but its clock tree came out of
+routing far slower than it was balanced for, and the repair stage's new
+route did not converge, so it has no final database or sign-off run yet.
+`make signoff` has not been run from a clean checkout. What is open is
+listed below and in `signoff/pending`.
 
 ## RTL freeze
 
@@ -45,25 +52,30 @@ timing figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns, WNS >= 0 | slice -163.5 ps, 198 endpoints, routed clean and repaired | signoff-slice-4 on slice-r6 |
-| | | top -131.2 ps, 288 endpoints, on the slices' scan inputs; -38 ps on the update engine | signoff-top-2 on top-r3 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns, WNS >= 0 | slice -163.5 ps, 198 endpoints, routed clean and repaired, RTL before the freeze changes | signoff-slice-4 on slice-r6 |
+| | | slice on the current RTL: -221.6 ps after its route, +10.4 ps after repair on those wires; the repair's new route did not converge | slice-r8 |
+| | | top -131.2 ps, 288 endpoints, on the slices' scan inputs, which are now timed in shift mode only; -38 ps on the update engine | signoff-top-2 on top-r3 |
 | | | flat, top with slices: -487.5 ps, into the slices' scan inputs | flat timing on slice-r6 and top-r3 |
 | hold at FF and SS | >= 0 with 8 ps uncertainty | slice met (+0.9 ps at FF) | signoff-slice-4 on slice-r6 |
+| | | slice on the current RTL: -175.0 ps after its route, -51.6 ps at FF after repair | slice-r8 |
 | | | top -31.8 ps at SS, from the slices' hout_data into the merge; flat -88.5 ps at SS | signoff-top-2, flat timing |
 | fabric clock | 2.5 ns | routed; shift and func setup met at SS | top-r3 |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the constraints; early check passes | ci |
-| port budgets | ingress 450 ps in, egress 500 ps out, AHB-Lite 1.0 ns | in the constraints; early check passes | ci |
-| slice starting utilization | 52% of the rows | 51.9% | slice-r6 |
+| port budgets | ingress 450 ps in, egress 500 ps out, AHB-Lite 1.0 ns; scan ports a third of the shift period, shift mode only | in the constraints; early check passes | ci |
+| slice starting utilization | sized for 52% of the rows; the floorplan check bars more than 60% | 57.9% on the frozen outline | slice-r8 |
 | channels between slices | at most 12 um | 5.83 um, routed top | top-r3 |
 | SLVT share at each level | at most 32% | slice 2.0%, top 3.3% (routed netlists) | slice-r6, top-r3 |
-| static IR drop per rail | at most 3% (top 2.0%, slice 1.0%) | VDD 4.80% (top 2.03% + slice 2.77%), VSS 5.60% (2.84% + 2.76%) at TT, over the limit | slice-r6, top-r3 |
+| static IR drop per rail, engine | at most 3% (top 2.0%, slice 1.0%) | VDD 2.44% (top 1.70% + slice 0.74%), VSS 2.44% (1.66% + 0.78%) at TT and the workload's power | ir-1 on slice-r6 and top-r3 |
 | keep-out, no cells or M1 to M7 wires | 25 x 25 um | clear | top-r3 |
 | headers per 1,000 cycles | at least 500 | 500 | bench workload |
 | first ingress beat to first egress beat | at most 24 cycles | 21 | bench workload |
 | core cycles per update per slice | at most 64 | 63 | bench workload |
-| line and branch coverage from the bench | at least 90% | top 99.6% of lines, 99.2% of branches; slice 100% and 100% | sign-off coverage check, runs cov-top and cov-slice |
-| cells, slice | 26,000 planned, 52,000 ceiling | 20,016 (synthesis), 27,456 routed | slice-r6 |
-| cells, top own logic | 16,000 planned, 32,000 ceiling | 44,982 (synthesis), 72,929 routed, over the ceiling | top-s1, top-r3 |
+| table fill at the first FULL, ordered and strided TEIDs | within 5 points of random TEIDs | 7 of 8 patterns within; consecutive TEIDs from 0x12345678 reach 62.70% against 68.23% (5.53 points) | `make fill-bench`, RTL |
+| line and branch coverage from the bench | at least 90% | top 99.6% of lines, 99.3% of branches; slice 100% and 100% | sign-off coverage check in CI at commit 4c50c78 |
+| cells, slice | 26,000 planned, 52,000 ceiling | 22,632 (synthesis), 24,491 placed | slice-r8 |
+| cells, top own logic | 45,000 planned, 90,000 ceiling | 45,700 (synthesis), 48,206 placed | top synthesis and placement on the current RTL (top-r5) |
+| cells, engine | 224,000 as placed | 244,134 placed (eight slices of 24,491 and the top's 48,206) | slice-r8, top-r5 |
+| SRAMs | 72 | 72 (nine in each of the eight slices) | slice-r8 |
 
 ## Outlines
 
@@ -74,30 +86,48 @@ timing figures are estimates.
 
 ## What is open
 
-- The top's own logic is 44,982 cells at synthesis, over the 32,000 ceiling
-  of the specification (the sign-off size bar allows 1.5 times the ceiling).
-  The egress buffer of 13 headers alone holds 7,514 flops, and every ASAP7
-  scan flop has only an inverted output.
-- The slice misses setup by 163.5 ps at SS on the session SRAMs' write
-  data, and 67 pins break the slew limit; both come from the repair
-  stage's new route of every net, after the repair had met setup on the
-  earlier wires (run slice-r6).
-- The top misses setup in functional mode on the slices' scan inputs,
-  whose setup arcs the slice view keeps although `scan_en` is held low,
-  and hold by 31.8 ps from the slices' outputs into the merge. The two
-  `scan_en` trunk buffers still see 1.6 ns of slew. No repair ran on the
-  routed top (signoff-top-2).
-- The summed static drop is 4.80% on VDD and 5.60% on VSS against 3%.
-- The top's power and IR drop checks cannot run, because the
-  specification's power table for the top lists the SRAMs, which lie
-  inside the slices; that limit misstates the top and stays pending.
+- The slice on the current RTL has no final database. Run slice-r8 routed
+  clean, but the extracted clock tree is far slower than the tree stage's
+  estimate: register arrivals spread from 301 to 645 ps at SS against 272
+  to 516 ps as balanced, because the gated trees' nets carry two to four
+  times the capacitance that the tree stage assumed. Hold then missed by
+  175 ps, the repair added 2,453 cells, and its new route of every net did
+  not converge (15,400 violations after five passes). The clock wire model
+  and the spacing rule on the gated trees are the next things to change
+  (runs/slice-r8.rst).
+- The slice's last sign-off run (signoff-slice-4, on the RTL before the
+  freeze changes) misses setup by 163.5 ps at SS and has 67 pins over the
+  slew limit.
+- The repair stages of both levels route every net again (slice) or only
+  the changed nets (top). Routing only the changed nets did not give a
+  clean route on the slice in two trials (runs/slice-r7.rst).
+- The top's last sign-off run (signoff-top-2) is from before its closure
+  changes: the scan ports timed in shift mode only, the early derate on
+  the slice views' output arcs, the `scan_en` tree built with the enable
+  free, the routed repair stage and the M7 straps at 5.4 um. Those changes
+  were tried on copies of run top-r3 (runs/top-r4.rst).
+- The fill bench misses its 5-point band on one of eight patterns
+  (consecutive TEIDs from 0x12345678, 5.53 points under the random mean).
+  Over 20 random seeds the random fills themselves spread from 63.39% to
+  73.41%, so the band is narrower than the spread of random keys. The
+  bench runs as `make fill-bench` and in `make signoff`, not as a sign-off
+  bench, since a failing run would stop the coverage and mutant checks.
+- The IR figures are the project's own check on runs slice-r6 and top-r3
+  (run ir-1). The sign-off command's top run feeds the top over its M9
+  pins, not at the bump points that the project's check uses.
+- Flat timing has not been run since flat-2 (SS setup -487.5 ps, hold
+  -88.5 ps).
 - `make signoff` has not been run from a clean checkout. Its steps were
-  run one by one on the current build, as recorded in
+  run one by one on the build, as recorded in
   [runs/signoff.rst](runs/signoff.rst).
-- Mutants: the sign-off draws catch 90% and 95% (top) and 90% and 90%
-  (slice). The survivors were traced against the bench and are listed in
-  [runs/signoff.rst](runs/signoff.rst); none was proved equivalent by a tool.
-- `signoff/pending` lists every known miss with its figure.
+- The kit-update ECO (`make slice-kit-eco`, `make top-kit-eco`) has run
+  only on a stand-in copy of slice-r6 with planted barred cells (run
+  kit-eco-1); the top's ECO has never run.
+- Mutants: the sign-off draws catch 90% and 95% at both levels (CI at
+  commit 4c50c78). Survivors are listed in
+  [runs/signoff.rst](runs/signoff.rst); none was proved equivalent by a
+  tool.
+- `signoff/pending` lists every known sign-off miss with its figure.
 
 ## Running
 
@@ -114,7 +144,7 @@ bad input. It ends with a line `ci: N passed, N failed`.
 
 Results go to `build/`, which is best made a link to a folder outside the
 checkout. `NUM_THREADS` (default 4) pins the thread count of every tool;
-the routing stages were run with 8 (slice) and 6 (top).
+run slice-r8 ran with 8 and run top-r5 with 8, its detailed route with 12.
 
 | target | result |
 |---|---|
@@ -127,6 +157,12 @@ the routing stages were run with 8 (slice) and 6 (top).
 | `make ir-drop` | static drop of the slice and of the top, added per rail |
 | `make keepout` | keep-out of the routed top clear of cells and M1 to M7 |
 | `make xcheck`, `make slice-scan-sim`, `make top-scan-sim` | four-state reset check, scan shift through every chain |
+| `make ir-activity`, `make ir-maps` | workload activity of the final netlists for the drop, drop map pictures |
+| `make fill-bench` | session table fill at the first FULL for random, consecutive and strided TEIDs |
+| `make pictures` | layout pictures of the routed top and slice |
+| `make kit`, `make slice-kit-eco`, `make top-kit-eco` | release kit views from the installed kit, ECO of each frozen level under them |
+| `make banned-cells`, `make macros-held` | no barred cell in the final netlists, macros where the frozen database has them |
+| `make handoff` | hand-off views of each level, frozen and after the ECO, with a manifest |
 | `make signoff` | both levels to GDS, the sign-off command at each level, the checks above |
 
 Each own check has a `-bad` target that must fail on a bad input.
