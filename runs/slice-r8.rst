@@ -88,13 +88,26 @@ estimate to extraction::
            clkbuf_2_2_0_g_way[3].u_way.entry_clk/Y   40.6 fF   1417.6
            g_way[3].u_way.entry[127]$_DFF_P_/CLK               1532.2
 
-The tree stage estimates clock wires with M5's resistance and capacitance,
-and the global-route stage takes the double-spacing rule off the tree's
-nets. In the centre column at 70% of the rows, the routed tree nets
-therefore carry far more capacitance than the tree was balanced for.
-Calibrating the clock wire model to the extracted tree, or keeping the
-rule on the gated trees' upper levels, is the fix to try next. Neither has
-been run.
+Over all 1,110 clock nets the extracted wire capacitance is only 17%
+above the placement estimate with M5's values (4,051 fF against 3,477 fF;
+leaf nets 1.12 times, upper levels 1.26 times). The loss sits on a few
+upper-level nets of the gated trees, which the router took on long
+detours::
+
+    net                                             estimate   extracted
+    clknet_0_g_way[3].u_way.entry_clk                 8.2 fF     42.1 fF
+    clknet_1_1_0_core_clk_regs                       12.2 fF     37.3 fF
+    clknet_2_2_0_g_way[3].u_way.entry_clk            12.3 fF     37.2 fF
+    clknet_0_u_template_table.result_clk             11.7 fF     27.3 fF
+    clknet_3_6_0_g_way[1].u_way.u_write_gate.gated_clk  7.0 fF  21.1 fF
+
+The global-route stage takes the double-spacing rule off the tree's nets,
+and the tree may use M4 to M6 only, so in the centre column at 70% of the
+rows these nets compete with the signal wires on the three layers where
+they may run. A scaled clock wire model would not have caught them.
+Routing the tree's upper levels ahead of the signal nets with their rule
+kept, or moving the gated trees' roots next to their registers, are the
+fixes to try next. Neither has been run.
 
 Repair stage
 ------------
