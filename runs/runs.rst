@@ -310,3 +310,43 @@ without taps and macros.
      -
      - signoff.rst
 
+   * - slice-r7
+     - slice
+     - trials of the repair stage on slice-r6's routed wires, changed nets routed only
+     - -257.7 ps (trial A)
+     -
+     - -0.3 ps (FF)
+     -
+     - 3,114 (router, trial A)
+     -
+     - slice-r7.rst
+   * - ir-1
+     - both
+     - IR check at the workload's power on slice-r6 and top-r3, slice fed at the top's vias
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir-1.rst
+   * - kit-eco-1
+     - slice
+     - kit-update ECO on a stand-in copy of slice-r6 with planted barred cells, two rounds
+     - -44.7 ps
+     - -200.9 ps
+     - +5.0 ps (FF)
+     -
+     - 0 (router)
+     -
+     - kit-eco-1.rst
+   * - slice-r8
+     - slice
+     - current RTL, write gates on the SRAM leaves, routed; repair's new route stopped
+     - -221.6 ps (routed, before repair)
+     - -12,250 ps
+     - -175.0 ps (SS)
+     - 0
+     - 0 (router); 15,400 in the stopped new route
+     - 4,929 um2
+     - slice-r8.rst
