@@ -107,6 +107,16 @@ step flat-timing make "${make_flags[@]}" flat-timing
 step ir-drop make "${make_flags[@]}" ir-drop
 step keepout make "${make_flags[@]}" keepout
 
+# kit update: the ECO of each frozen level under the release's views,
+# the slice first, its sign-off, no barred cell and every macro held
+step slice-kit-eco make "${make_flags[@]}" slice-kit-eco
+signoff_level tre_slice_eco
+step top-kit-eco make "${make_flags[@]}" top-kit-eco
+signoff_level tre_top_eco
+step banned-cells make "${make_flags[@]}" banned-cells
+step macros-held make "${make_flags[@]}" macros-held
+step handoff make "${make_flags[@]}" handoff
+
 # the same checks on bad inputs
 step_must_fail xcheck-bad "xcheck: FAIL" make "${make_flags[@]}" xcheck-bad
 step_must_fail scan-sim-bad "scan_sim: FAIL" make "${make_flags[@]}" SCAN_STAGE=final slice-scan-sim-bad
@@ -114,6 +124,8 @@ step_must_fail vt-share-bad "vt_share: FAIL" python3 scripts/vt_share.py tests/c
 step_must_fail flat-timing-bad "but no parasitics: u_slice5" make "${make_flags[@]}" flat-timing-bad
 step_must_fail ir-drop-bad "ir_drop: FAIL, the summed drop exceeds" make "${make_flags[@]}" ir-drop-bad
 step_must_fail keepout-bad "check_keepout: FAIL" make "${make_flags[@]}" keepout-bad
+step_must_fail banned-cells-bad "banned_cells: FAIL" make "${make_flags[@]}" banned-cells-bad
+step_must_fail macros-held-bad "macros_held: FAIL" make "${make_flags[@]}" macros-held-bad
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "signoff: $passed passed, $failed failed"

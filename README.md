@@ -163,7 +163,7 @@ run slice-r8 ran with 8 and run top-r5 with 8, its detailed route with 12.
 | `make kit`, `make slice-kit-eco`, `make top-kit-eco` | release kit views from the installed kit, ECO of each frozen level under them |
 | `make banned-cells`, `make macros-held` | no barred cell in the final netlists, macros where the frozen database has them |
 | `make handoff` | hand-off views of each level, frozen and after the ECO, with a manifest |
-| `make signoff` | both levels to GDS, the sign-off command at each level, the checks above |
+| `make signoff` | both levels to GDS, the sign-off command at each level, the checks above, then the kit-update ECO of both levels with its sign-off, the barred-cell and macro checks and the hand-off views |
 
 Each own check has a `-bad` target that must fail on a bad input.
 
