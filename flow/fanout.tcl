@@ -88,9 +88,11 @@ proc port_location {bterm} {
   error "$::stage_name: port [$bterm getName] has no pin"
 }
 
-# Put a buffer between each input port and the logic that it feeds, beside
-# its pin. Ports that feed only registers or macros, clocks and the named
-# nets stay as they are.
+# Put a buffer between each input port and the logic or hardened block that
+# it feeds, beside its pin. Ports that feed only registers, clocks and the
+# named nets stay as they are. A port into a block pin needs the buffer too,
+# since sign-off's port check found 13 scan inputs driving slice pins
+# directly (sign-off run signoff-top-2).
 proc buffer_logic_inputs {skip} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::port_buffer]
@@ -103,7 +105,7 @@ proc buffer_logic_inputs {skip} {
     set logic 0
     foreach iterm [$net getITerms] {
       set cell [[$iterm getInst] getMaster]
-      if {![$cell isBlock] && ![regexp $::register_pattern [$cell getName]]} {
+      if {[$cell isBlock] || ![regexp $::register_pattern [$cell getName]]} {
         set logic 1
       }
     }
