@@ -350,3 +350,13 @@ without taps and macros.
      - 0 (router); 15,400 in the stopped new route
      - 4,929 um2
      - slice-r8.rst
+   * - top-r4
+     - top
+     - closure trials on copies of top-r3: scan ports cut in functional mode, scan_en trunk, slice hold derate, routed repair to its route
+     - -38.0 ps (scan paths gone); +16.1 ps after repair, before its route
+     -
+     - -51.6 ps (SS, derated views)
+     -
+     - 5,283 (router, stopped after one pass)
+     -
+     - top-r4.rst
