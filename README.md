@@ -116,7 +116,14 @@ timing figures are estimates.
   (run ir-1). The sign-off command's top run feeds the top over its M9
   pins, not at the bump points that the project's check uses.
 - Flat timing has not been run since flat-2 (SS setup -487.5 ps, hold
-  -88.5 ps).
+  -88.5 ps). It keeps only the top's part of each net that crosses a
+  slice's edge, which on `hout_data[167]` leaves out 13.0 fF inside the
+  slice and makes its hold figure about 50 ps too low (runs/top-r4.rst).
+- Sign-off's port check found 13 scan inputs driving slice pins with no
+  buffer (signoff-top-2); the port buffering now covers them, but no full
+  build has run with it.
+- One M3 corner spacing marker (M3.S.6, 19.7 nm against 20 nm) stands in
+  top-r3's layout; the router's own corner rule passed it.
 - `make signoff` has not been run from a clean checkout. Its steps were
   run one by one on the build, as recorded in
   [runs/signoff.rst](runs/signoff.rst).
