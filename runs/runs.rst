@@ -360,3 +360,13 @@ without taps and macros.
      - 5,283 (router, stopped after one pass)
      -
      - top-r4.rst
+   * - top-r5
+     - top
+     - closure flow on the current top RTL and the slice-r6 views, routed, routed repair, GDS
+     - -13.1 ps routed (sign-off); -121.4 ps after the repair's route
+     - -8,412 ps (after repair)
+     - -29.4 ps (SS, routed); -4.7 ps (SS, after repair)
+     - 0
+     - 0 (router)
+     - 11,541 um2 (routed)
+     - top-r5.rst

@@ -96,3 +96,48 @@ nets::
 
 As at the slice, the last setup round takes back part of the hold repair
 at FF.
+
+The route of the 2,191 changed nets converged to 0 violations (4,506, 424,
+316, ... 0) in 2,754 s for the whole stage, with one attempt and no
+DRT-1231. The new wires cost the setup that the repair had reached::
+
+    reports: eco func SS: setup WNS -121.4 ps, TNS -8412.0 ps, hold WNS -4.7 ps, TNS -5.0 ps
+    reports: eco func FF: setup WNS 87.2 ps, TNS 0.0 ps, hold WNS 1.9 ps, TNS 0.0 ps
+    reports: eco 27 pins over the slew limit
+    reports: eco 0 router violations
+
+The stream-out then ran (``make top-gds`` ended with no error). The worst
+paths after the repair stage were not read.
+
+Sign-off on the routed database
+-------------------------------
+
+The sign-off command's timing and routing groups ran on ``route.odb``,
+before the repair stage, from a copy of ``signoff/tre_top.toml`` whose
+files point at this run and at the slice-r6 views (``signoff run -j 3
+--only timing,routing``)::
+
+    fail setup/func/SS: -0.013065 ns, u_update_engine.g_slice[0].count[0]$_SDFF_PN0_/QN to u_update_engine.g_slice[4].queue[0][36]$_DFFE_PP_/D; 40 of 35725 endpoints miss
+    fail hold/func/SS: -0.029402 ns, u_slice3/hout_data[50] to merge_data[50]$_DFF_P_/D; 101 of 35720 endpoints miss
+    fail hold/shift/SS: -0.11995 ns, scan_in[24] to hin_data[778]$_DFF_P_/SI; 104 of 35750 endpoints miss
+    fail slew/func/SS: 50 pins over; worst _46364_/A 0.4316 ns (at most 0.32)
+    fail port_buffers: 18 ports meet logic with no buffer or pad between: ahb_hresp, scan_in[0], ...
+    fail slew/func/TT: 97.785 ps (at most 60), u_cmd_cdc.holding[17]$_DFFE_PP_/CLK
+    SIGNOFF FAIL so_route (not signed off): 6 passed; failed: slack, clocks, electrical
+
+Routing, parasitics, corners, sdc, constrained and exceptions passed, so
+the cut scan ports hold and the M3 corner marker of top-r3 is gone. The
+functional scan-input misses of signoff-top-2 (-131.2 ps) are gone, and
+setup is at -13.1 ps against -131.2 ps. The final database of the repair
+stage had no sign-off run.
+
+Not done or not checked
+-----------------------
+
+- No sign-off run on the repaired final database, no DRC, LVS, power or
+  IR run, and no flat timing.
+- The repair stage loses its setup on the new wires (+11.6 to -121.4 ps),
+  as the slice's did; its worst paths were not read.
+- Shift-mode hold from the scan inputs (-120 ps) and 18 unbuffered ports
+  remain; the port buffering now in the flow covers ports into slice pins
+  but was not in this run.

@@ -101,7 +101,12 @@ timing figures are estimates.
 - The repair stages of both levels route every net again (slice) or only
   the changed nets (top). Routing only the changed nets did not give a
   clean route on the slice in two trials (runs/slice-r7.rst).
-- The top's last sign-off run (signoff-top-2) is from before its closure
+- Run top-r5 took the top through the closure flow on the slice-r6 views.
+  Routed clean, sign-off's timing groups read setup -13.1 ps and hold
+  -29.4 ps at SS (functional scan misses gone, routing clean), but the
+  repair stage's new route of the changed nets lost setup again (-121.4 ps
+  at SS, 27 slew pins), and no full sign-off ran on it (runs/top-r5.rst).
+- The top's last full sign-off run (signoff-top-2) is from before its closure
   changes: the scan ports timed in shift mode only, the early derate on
   the slice views' output arcs, the `scan_en` tree built with the enable
   free, the routed repair stage and the M7 straps at 5.4 um. Those changes
