@@ -140,16 +140,24 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_corners "slew repaired"
 repair_timing -setup -setup_margin $setup_margin -max_passes 10
 report_corners "setup repaired"
-unset_dont_use [get_lib_cells */$hold_cells]
-foreach mode {func shift} {
-  read_constraints $mode
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+proc repair_hold_both_modes {} {
+  unset_dont_use [get_lib_cells */$::hold_cells]
+  foreach mode {func shift} {
+    read_constraints $mode
+    repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin -max_buffer_percent $::hold_buffer_percent
+  }
+  set_dont_use [get_lib_cells */$::hold_cells]
+  read_constraints func
 }
-set_dont_use [get_lib_cells */$hold_cells]
-read_constraints func
+repair_hold_both_modes
 report_corners "hold repaired"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_passes 10
+report_corners "setup repaired again"
+
+# The last setup round undid part of the hold repair (-51.6 ps at FF in
+# run slice-r8). A last hold round keeps the setup margin.
+repair_hold_both_modes
 report_corners "repaired"
 
 # Legalize only new and resized cells; the others are locked, so that
@@ -190,7 +198,7 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets changed"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/eco_congestion.rpt
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

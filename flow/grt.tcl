@@ -46,9 +46,12 @@ foreach net [$block getNets] {
   }
 }
 
-# route globally
+# Route globally, resistance-aware. Without it the router took the upper
+# nets of the gated clock trees on detours (clknet_0 of way 3's entry tree
+# 25.0 fF of wire against 8.7 fF), and setup read -357.1 ps at SS before
+# repair, against -45.6 ps with it (run slice-r9).
 puts "grt: global route"
-global_route -congestion_report_file $report_dir/route_congestion.rpt
+global_route -resistance_aware -congestion_report_file $report_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 report_corners "after global route"
 
@@ -81,7 +84,7 @@ foreach inst $tree_cells {
 # repair had not ended after 30 minutes; the full one takes three.
 detailed_placement -max_displacement $hold_displacement
 puts "grt: global route after repair"
-global_route -congestion_report_file $report_dir/route_congestion_repair.rpt
+global_route -resistance_aware -congestion_report_file $report_dir/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_corners "after repair"
 write_db $build_dir/grt.odb

@@ -199,7 +199,7 @@ foreach net [$block getNets] {
   incr touched
 }
 puts "kit_eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $touched nets touched"
-global_route -end_incremental -congestion_report_file $report_dir/kit_eco_congestion.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/kit_eco_congestion.rpt
 
 # fill the rows
 filler_placement $fill_cells

@@ -48,7 +48,7 @@ proc route_globally {report} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   file delete $report
-  tee -variable log "global_route -congestion_iterations $::grt_congestion_iterations -congestion_report_file $report -allow_congestion -verbose"
+  tee -variable log "global_route -resistance_aware -congestion_iterations $::grt_congestion_iterations -congestion_report_file $report -allow_congestion -verbose"
   set overflow 0
   foreach line [split $log \n] {
     if {[regexp {^\s*Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {

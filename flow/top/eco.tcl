@@ -105,17 +105,25 @@ puts "eco: slew repaired, [sta::max_slew_violation_count] pins over the slew lim
 puts "eco: repair setup"
 repair_timing -setup -setup_margin $setup_margin -max_passes 10
 report_corners "setup repaired" func
-puts "eco: repair hold"
-unset_dont_use [get_lib_cells */$hold_cells]
-foreach mode {func shift} {
-  read_mode $mode
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+proc repair_hold_both_modes {} {
+  puts "eco: repair hold"
+  unset_dont_use [get_lib_cells */$::hold_cells]
+  foreach mode {func shift} {
+    read_mode $mode
+    repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin -max_buffer_percent $::hold_buffer_percent
+  }
+  set_dont_use [get_lib_cells */$::hold_cells]
+  read_mode func
 }
-set_dont_use [get_lib_cells */$hold_cells]
-read_mode func
+repair_hold_both_modes
 report_corners "hold repaired" func
 repair_design_free func -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_passes 10
+report_corners "setup repaired again" func
+
+# The last setup round undid part of the hold repair (-7.9 ps at FF in run
+# top-r5). A last hold round keeps the setup margin.
+repair_hold_both_modes
 report_corners "repaired" func
 puts "eco: repaired, [sta::max_slew_violation_count] pins over the slew limit"
 
@@ -153,7 +161,7 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/eco_congestion.rpt
 
 # fill
 filler_placement $fill_cells

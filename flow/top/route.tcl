@@ -42,7 +42,7 @@ puts "grt: layer adjustments $top_layer_adjustments"
 puts "grt: global route on $min_route_layer to $top_route_layer"
 set congestion_file $report_dir/grt_congestion.rpt
 file delete $congestion_file
-tee -variable route_log "global_route -congestion_iterations $grt_congestion_iterations \
+tee -variable route_log "global_route -resistance_aware -congestion_iterations $grt_congestion_iterations \
   -congestion_report_file $congestion_file -allow_congestion -verbose"
 
 # overflow per layer
