@@ -205,6 +205,15 @@ foreach net [$block getNets] {
   }
 }
 
+# Route every net globally afresh. On the incremental guides, where the
+# changed nets take what the old guides leave, the detailed route of run
+# slice-r9 stalled near 2,900 violations after nine passes; the first
+# route of the same placement, from fresh guides, ended at one.
+puts "eco: global route of every net"
+global_route -resistance_aware -congestion_report_file $report_dir/eco_congestion_full.rpt
+estimate_parasitics -global_routing
+report_corners "routed globally again"
+
 # fill and route in detail
 filler_placement $fill_cells
 check_placement
