@@ -370,3 +370,23 @@ without taps and macros.
      - 0 (router)
      - 11,541 um2 (routed)
      - top-r5.rst
+   * - slice-r9
+     - slice
+     - slice-r8's tree on resistance-aware global routes, routed, repaired with a route of every net from fresh guides, GDS, views, sign-off run signoff-slice-5
+     - -81.3 ps routed; -100.3 ps after repair (sign-off)
+     - -2,161 ps routed; -824 ps after repair
+     - -39.2 ps (FF, routed); -29.3 ps (FF, after repair, sign-off)
+     - 0
+     - 1 (router), 1 in sign-off
+     - 4,961 um2
+     - slice-r9.rst
+   * - top-r6
+     - top
+     - resistance-aware global routes on views of slice-r9's route; stopped in the repair stage
+     - -15.8 ps after the first global route
+     - -114.6 ps
+     - -47.7 ps (SS, global route)
+     - 87 after repair
+     - not routed
+     - 9,098 um2 (placed)
+     - top-r6.rst

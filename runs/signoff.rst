@@ -211,6 +211,47 @@ coverage, mutants, exceptions, constrained and sdc. The deck ran on 36 of
 the slice's 180 windows, as the command draws them; markers in rules that
 stock blocks also break are not judged.
 
+Slice, signoff-slice-5
+----------------------
+
+``signoff run signoff/tre_slice.toml -j 8`` judged the slice of run
+slice-r9, the current RTL, in 8.4 minutes::
+
+    SIGNOFF FAIL tre_slice (not signed off): 25 passed; failed: routing, record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``record`` check failed because the recorded figures were still those
+of slice-r6 (cells 20,016 against 22,632, setup -163.5 ps against
+-100.3 ps), and ``routing`` because its one violation had no pending row.
+With the row added to ``signoff/pending``, the same command with
+``--record`` (6 jobs) wrote the figures to ``runs/signoff.csv`` and gave
+the same figures::
+
+    SIGNOFF OPEN tre_slice (not signed off): 25 passed; open: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - slack
+     - setup -100.3 ps at SS, 46 of 15,954 endpoints, from
+       ``u_table_update.occupant[0]`` into a session SRAM's ``addr_in[2]``;
+       hold -7.7 ps at SS, -20.6 ps at TT and -29.3 ps at FF (15
+       endpoints), from a way's entry into another way's write register
+   * - electrical
+     - 67 pins over the slew limit at SS (worst 544 ps at
+       ``g_way[2].u_way.u_sram.write_data[63]``), 16 at TT, 8 at FF
+   * - routing
+     - one M3 spacing violation between VDD and ``_06280_`` at 28.619,
+       121.770 um, the router's one violation left
+   * - power, ir
+     - pass (50.0 mW)
+
+Passed: lock, design, placement, grid, size, structure, equiv,
+parasitics, corners, crossings, lvs, bench (15 runs), coverage,
+exceptions, constrained, clocks, sdc, macros, rtl, gatesim, drc, mutants,
+power, ir and goals (die 17,044 um2).
+
 Top, signoff-top-2
 ------------------
 

@@ -21,13 +21,14 @@ middle and up the east strip, and the keep-out is the red square at the
 northeast corner. The routed slice with its cell density is pictured in
 the specification (`doc/spec.rst`, Floorplan).
 
-The design is **not signed off**. The last sign-off runs are those of the
-slice of run slice-r6 (signoff-slice-4, OPEN on setup slack and slew) and
-the top of run top-r3 (signoff-top-2, FAIL), both on the RTL before the
-changes listed under RTL freeze. The slice rebuilt on the current RTL (run
-slice-r8) routed with no router violation, but its clock tree came out of
-routing far slower than it was balanced for, and the repair stage's new
-route did not converge, so it has no final database or sign-off run yet.
+The design is **not signed off**. The slice of the current RTL was built
+to GDS and views in run slice-r9 and judged by sign-off run
+signoff-slice-5: OPEN on routing (one M3 spacing violation), setup slack
+(-100.3 ps at SS), hold (-29.3 ps at FF) and slew (67 pins), each listed;
+its power, IR, DRC, LVS, bench, coverage and mutant checks pass. The top's
+last sign-off run (signoff-top-2, FAIL) is of run top-r3, on the RTL
+before the changes listed under RTL freeze; the top on the current flow
+(run top-r6) stopped in its repair stage on a congested global route.
 `make signoff` has not been run from a clean checkout. What is open is
 listed below and in `signoff/pending`.
 
@@ -53,11 +54,11 @@ timing figures are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.0 ns, WNS >= 0 | slice -163.5 ps, 198 endpoints, routed clean and repaired, RTL before the freeze changes | signoff-slice-4 on slice-r6 |
-| | | slice on the current RTL: -221.6 ps after its route, +10.4 ps after repair on those wires; the repair's new route did not converge | slice-r8 |
+| | | slice on the current RTL: -100.3 ps, 46 endpoints, routed and repaired; +10.4 ps after repair before its route | signoff-slice-5 on slice-r9 |
 | | | top -131.2 ps, 288 endpoints, on the slices' scan inputs, which are now timed in shift mode only; -38 ps on the update engine | signoff-top-2 on top-r3 |
 | | | flat, top with slices: -487.5 ps, into the slices' scan inputs | flat timing on slice-r6 and top-r3 |
 | hold at FF and SS | >= 0 with 8 ps uncertainty | slice met (+0.9 ps at FF) | signoff-slice-4 on slice-r6 |
-| | | slice on the current RTL: -175.0 ps after its route, -51.6 ps at FF after repair | slice-r8 |
+| | | slice on the current RTL: -29.3 ps at FF, 15 endpoints, into a way's write register | signoff-slice-5 on slice-r9 |
 | | | top -31.8 ps at SS, from the slices' hout_data into the merge; flat -88.5 ps at SS | signoff-top-2, flat timing |
 | fabric clock | 2.5 ns | routed; shift and func setup met at SS | top-r3 |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the constraints; early check passes | ci |
@@ -72,7 +73,7 @@ timing figures are estimates.
 | core cycles per update per slice | at most 64 | 63 | bench workload |
 | table fill at the first FULL, ordered and strided TEIDs | within 5 points of random TEIDs | 7 of 8 patterns within; consecutive TEIDs from 0x12345678 reach 62.70% against 68.23% (5.53 points) | `make fill-bench`, RTL |
 | line and branch coverage from the bench | at least 90% | top 99.6% of lines, 99.3% of branches; slice 100% and 100% | sign-off coverage check in CI at commit 4c50c78 |
-| cells, slice | 26,000 planned, 52,000 ceiling | 22,632 (synthesis), 24,491 placed | slice-r8 |
+| cells, slice | 26,000 planned, 52,000 ceiling | 22,632 (synthesis), 24,491 placed, 30,430 routed and repaired (with 4,095 hold and 1,081 clock buffers) | slice-r9 |
 | cells, top own logic | 45,000 planned, 90,000 ceiling | 45,700 (synthesis), 48,206 placed | top synthesis and placement on the current RTL (top-r5) |
 | cells, engine | 224,000 as placed | 244,134 placed (eight slices of 24,491 and the top's 48,206) | slice-r8, top-r5 |
 | SRAMs | 72 | 72 (nine in each of the eight slices) | slice-r8 |
@@ -86,21 +87,22 @@ timing figures are estimates.
 
 ## What is open
 
-- The slice on the current RTL has no final database. Run slice-r8 routed
-  clean, but the extracted clock tree is far slower than the tree stage's
-  estimate: register arrivals spread from 301 to 645 ps at SS against 272
-  to 516 ps as balanced, because the gated trees' nets carry two to four
-  times the capacitance that the tree stage assumed. Hold then missed by
-  175 ps, the repair added 2,453 cells, and its new route of every net did
-  not converge (15,400 violations after five passes). The clock wire model
-  and the spacing rule on the gated trees are the next things to change
-  (runs/slice-r8.rst).
-- The slice's last sign-off run (signoff-slice-4, on the RTL before the
-  freeze changes) misses setup by 163.5 ps at SS and has 67 pins over the
-  slew limit.
-- The repair stages of both levels route every net again (slice) or only
-  the changed nets (top). Routing only the changed nets did not give a
-  clean route on the slice in two trials (runs/slice-r7.rst).
+- The slice (run slice-r9, sign-off run signoff-slice-5) misses setup by
+  100.3 ps at SS, hold by 29.3 ps at FF, and has 67 pins over the slew
+  limit and one M3 spacing violation. Its global routes are now
+  resistance-aware, which ended the clock-tree detours of run slice-r8
+  (setup after the detailed route -221.6 to -81.3 ps, hold -175.0 to
+  -39.2 ps). The repair stage meets setup and hold before its route
+  (+10.4 ps, +5.0 ps), but its route of every net from fresh guides, the
+  only one that converged, moves the wires the repair was made on
+  (runs/slice-r9.rst). On the incremental guides, the route stalled near
+  2,900 violations. A second repair round that routes only its own nets
+  is the next step.
+- Run top-r6, the top on the resistance-aware routes and views of slice-r9's
+  detailed route, had the best setup of any top run after its first global
+  route (-15.8 ps at SS), but its repair stage's hold buffers left 87
+  edges over capacity at the east strip's mouth (x = 401 um, y = 181 to
+  208 um), and it stopped there (runs/top-r6.rst).
 - Run top-r5 took the top through the closure flow on the slice-r6 views.
   Routed clean, sign-off's timing groups read setup -13.1 ps and hold
   -29.4 ps at SS (functional scan misses gone, routing clean), but the
