@@ -193,3 +193,37 @@ Each route from fresh guides moves every wire, so a repair made before
 it is partly undone by it (grt stage -7.8 to -81.3 ps, repair stage
 +10.4 to -105.2 ps). A second repair round on these extracted wires,
 routing only the nets that it changes, is the next step.
+
+Second repair round, a trial outside make
+-----------------------------------------
+
+A second round ran on the repaired database (``eco.odb`` and its SPEF) in
+a session of its own, with six threads: the repair stage's script with
+its route replaced by that of the top's repair stage, which takes the
+wires off only the nets whose pins changed or moved, routes them on the
+incremental guides, and retries on DRT-1231. It met setup and hold before
+its route with 175 cells::
+
+    eco: routed: setup WNS -105.2 ps, TNS -824.2 ps at SS, hold WNS -23.1 ps at FF, -0.3 ps at SS, 67 pins over the slew limit
+    eco: 24 slew drivers sized up
+    eco: repaired: setup WNS 10.6 ps, TNS 0.0 ps at SS, hold WNS 5.0 ps at FF, 15.7 ps at SS, 9 pins over the slew limit
+    eco: 175 cells added, 513 nets changed
+
+Its detailed route did not converge: 5,194, 850, 5,996, 1,643, 1,324,
+970, 6,202 and 1,721 violations in eight passes of three to four minutes.
+The count rose at each pass that follows the router's schedule into
+larger windows, as on the first attempt, whose old wires stay beside
+the new routes. It was stopped, so the repair stage in the flow remains
+the fresh-guide route of the second attempt.
+
+Status
+------
+
+Sign-off run signoff-slice-5 judged the slice of this run (runs/signoff.rst):
+OPEN on routing (1 M3 spacing violation), setup -100.3 ps at SS (46
+endpoints), hold -29.3 ps at FF (15 endpoints) and 67 slew pins at SS. The
+three attempts at the repair stage's route on this placement are the
+incremental guides (stalled near 2,900), fresh guides (converged, loses
+the repair's margin) and a second round on incremental guides (did not
+converge). A route whose result a later repair can keep is still
+missing.

@@ -96,8 +96,8 @@ timing figures are estimates.
   (+10.4 ps, +5.0 ps), but its route of every net from fresh guides, the
   only one that converged, moves the wires the repair was made on
   (runs/slice-r9.rst). On the incremental guides, the route stalled near
-  2,900 violations. A second repair round that routes only its own nets
-  is the next step.
+  2,900 violations, and a trial second round on the changed nets alone
+  did not converge either (1,721 after eight passes).
 - Run top-r6, the top on the resistance-aware routes and views of slice-r9's
   detailed route, had the best setup of any top run after its first global
   route (-15.8 ps at SS), but its repair stage's hold buffers left 87
