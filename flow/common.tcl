@@ -134,3 +134,16 @@ proc check_supply {} {
   }
   puts "$::stage_name: every supply pin connected"
 }
+
+# Repair hold in both modes with the kit's delay cells, which are kept out
+# of every other repair, and leave the functional mode read. The top passes
+# its own reader, which also sets the slice views' derate.
+proc repair_hold_both_modes {{reader read_constraints}} {
+  unset_dont_use [get_lib_cells */$::hold_cells]
+  foreach mode {func shift} {
+    $reader $mode
+    repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin -max_buffer_percent $::hold_buffer_percent
+  }
+  set_dont_use [get_lib_cells */$::hold_cells]
+  $reader func
+}

@@ -140,15 +140,6 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_corners "slew repaired"
 repair_timing -setup -setup_margin $setup_margin -max_passes 10
 report_corners "setup repaired"
-proc repair_hold_both_modes {} {
-  unset_dont_use [get_lib_cells */$::hold_cells]
-  foreach mode {func shift} {
-    read_constraints $mode
-    repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin -max_buffer_percent $::hold_buffer_percent
-  }
-  set_dont_use [get_lib_cells */$::hold_cells]
-  read_constraints func
-}
 repair_hold_both_modes
 report_corners "hold repaired"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -105,17 +105,8 @@ puts "eco: slew repaired, [sta::max_slew_violation_count] pins over the slew lim
 puts "eco: repair setup"
 repair_timing -setup -setup_margin $setup_margin -max_passes 10
 report_corners "setup repaired" func
-proc repair_hold_both_modes {} {
-  puts "eco: repair hold"
-  unset_dont_use [get_lib_cells */$::hold_cells]
-  foreach mode {func shift} {
-    read_mode $mode
-    repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin -max_buffer_percent $::hold_buffer_percent
-  }
-  set_dont_use [get_lib_cells */$::hold_cells]
-  read_mode func
-}
-repair_hold_both_modes
+puts "eco: repair hold"
+repair_hold_both_modes read_mode
 report_corners "hold repaired" func
 repair_design_free func -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_passes 10
@@ -123,7 +114,8 @@ report_corners "setup repaired again" func
 
 # The last setup round undid part of the hold repair (-7.9 ps at FF in run
 # top-r5). A last hold round keeps the setup margin.
-repair_hold_both_modes
+puts "eco: repair hold"
+repair_hold_both_modes read_mode
 report_corners "repaired" func
 puts "eco: repaired, [sta::max_slew_violation_count] pins over the slew limit"
 
