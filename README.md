@@ -127,8 +127,9 @@ timing figures are estimates.
   slice's edge, which on `hout_data[167]` leaves out 13.0 fF inside the
   slice and makes its hold figure about 50 ps too low (runs/top-r4.rst).
 - Sign-off's port check found 13 scan inputs driving slice pins with no
-  buffer (signoff-top-2); the port buffering now covers them, but no full
-  build has run with it.
+  buffer (signoff-top-2); the port buffering now covers them, and run
+  top-r6 buffered 75 inputs at placement (66 in top-r5), but no top with
+  it has reached sign-off.
 - One M3 corner spacing marker (M3.S.6, 19.7 nm against 20 nm) stands in
   top-r3's layout; the router's own corner rule passed it.
 - `make signoff` has not been run from a clean checkout. Its steps were
