@@ -263,10 +263,10 @@ dict for {macro iterms} $macro_clock_pins {
 }
 
 # Clock each session way's write register from its SRAM's own leaf, behind
-# the write gate. The register then captures the entry from the centre
-# column a gate and a tree level after the SRAM's edge, and launches into
-# the SRAM after it, so neither side needs hold delay. On the register tree
-# it came 150 ps before the update logic's flops at SS (run slice-r8).
+# the write gate, so that it launches into the SRAM after the SRAM's edge.
+# On the register tree it came 150 ps before the update logic's flops at
+# SS (run slice-r8).
+set write_gates {}
 foreach {macro buffer} $macro_buffers {
   if {![regexp {^(g_way\\?\[[0-9]+\\?\]\.u_way)\.u_sram\.u_macro$} [$macro getName] -> way]} {
     continue
@@ -278,9 +278,81 @@ foreach {macro buffer} $macro_buffers {
   set clock_pin [$gate findITerm CLK]
   $clock_pin disconnect
   $clock_pin connect [[$buffer findITerm Y] getNet]
+  lappend write_gates $gate
   puts "cts: [$gate getName] clocked from [$buffer getName]"
 }
 estimate_parasitics -placement
+
+# Bring each write gate's registers back to the register latency. Behind
+# the SRAM's leaf they came 110 ps after the update logic's flops once
+# routed (run slice-r9), so every short path into them took hold delay,
+# and the delay cells sat on gates shared with the long paths from the
+# centre column: two on the worst setup path, 381 ps of its 1,174 ps.
+# A balance buffer that the pass above put behind the gate, while it hung
+# on the register tree, comes out first; then the gate's clock pin climbs
+# the tree one level at a time while that brings its registers nearer the
+# mean and the buffer above lies within reach. The reach is longer than
+# an SRAM leaf's, since a gate's clock pin is a light load.
+foreach gate $write_gates {
+  set root [$gate getName]
+  lassign [root_latencies] means target
+  set error [expr {[dict get $means $root] - $target}]
+  set start $error
+  set output [[$gate findITerm GCLK] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $gate ? [continue] : [$iterm getInst]}}]
+  if {$error > $balance_threshold && [llength $loads] == 1 && [string match clkbuf_balance_* [[lindex $loads 0] getName]]} {
+    set name [[lindex $loads 0] getName]
+    remove_tree_buffer [lindex $loads 0]
+    estimate_parasitics -placement
+    lassign [root_latencies] means target
+    set after [expr {[dict get $means $root] - $target}]
+    if {abs($after) >= abs($error)} {
+      add_tree_buffer $output $name
+      estimate_parasitics -placement
+    } else {
+      set error $after
+      puts "cts: $root late, took out $name"
+    }
+  }
+  set clock_pin [$gate findITerm CLK]
+  lassign [$gate getLocation] x y
+  set levels 0
+  while {$error > $balance_threshold} {
+    set net [$clock_pin getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || [llength [$net getBTerms]]} {
+      puts "cts: $root stops at the root of the tree"
+      break
+    }
+    set parent [[$driver getInst] findITerm A]
+    set parent_driver [net_driver [$parent getNet]]
+    if {$parent_driver eq "" || ![string match BUF* [[[$parent_driver getInst] getMaster] getName]]} {
+      puts "cts: $root stops below a driver that is not a tree buffer"
+      break
+    }
+    lassign [[$parent_driver getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance > [ord::microns_to_dbu $write_gate_reach]} {
+      puts [format "cts: %s stops below %s, %.1f um away" $root [[$parent_driver getInst] getName] [ord::dbu_to_microns $distance]]
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect [$parent getNet]
+    estimate_parasitics -placement
+    lassign [root_latencies] means target
+    set after [expr {[dict get $means $root] - $target}]
+    puts [format "cts: %s on %s, %.1f ps from the mean" $root [[$parent getNet] getName] $after]
+    if {abs($after) >= abs($error)} {
+      $clock_pin disconnect
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set error $after
+    incr levels
+  }
+  puts [format "cts: %s up %d levels, registers %.1f ps from the mean, %.1f ps before" $root $levels $error $start]
+}
 
 # worst setup and hold slack at an SRAM's data inputs, in ps
 set macro_inputs {}

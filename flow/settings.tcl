@@ -95,9 +95,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_$clock_flavour
 set clock_wire_layer M5
 set clock_min_route_layer M4
 
-# An SRAM's own leaf buffer moves up the tree only to buffers this near,
-# in um.
+# An SRAM's own leaf buffer, and a way's write gate, move up the tree only
+# to buffers this near, in um.
 set macro_clock_reach 25
+set write_gate_reach 40
 
 # Gated trees are balanced to the mean register latency of SS and FF,
 # where a tree buffer takes about 20 ps; roots closer than this, in ps,
@@ -113,6 +114,16 @@ set flop_padding 5
 # Hold buffers are the kit's delay cells, legalized up to 60 um away.
 set setup_margin 10
 set hold_margin 5
+
+# The slice's routed repair aims higher, since the route of every net that
+# follows it moves the wires it was made on. In run slice-r9 the repair
+# met +10.4 ps setup and +5.0 ps hold at FF, and the route left -105.2 ps
+# and -23.1 ps; from the first global route to the first detailed route
+# of the same cells the worst 400 endpoints lost 16 ps at the median and
+# 60 to 110 ps at the worst, with 10% to 25% more wire capacitance on the
+# worst paths' nets.
+set eco_setup_margin 50
+set eco_hold_margin 20
 set hold_buffer_percent 30
 set hold_cells HB*xp67_ASAP7_75t_*
 set hold_displacement {60 60}

@@ -37,19 +37,38 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
+# Leave the spine's M5 straps out of its east end, where every wire into
+# the strip crosses. pdngen cuts its straps at obstructions, so an M5
+# obstruction stands there while the grid is built and is taken out after.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    lappend slice_boxes [$inst getBBox]
+  }
+}
+set die [$block getDieArea]
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set spine_bottom [tcl::mathfunc::max {*}[lmap box $slice_boxes {expr {[$box yMax] < $middle ? [$box yMax] : [continue]}}]]
+set spine_top [tcl::mathfunc::min {*}[lmap box $slice_boxes {expr {[$box yMin] > $middle ? [$box yMin] : [continue]}}]]
+set strip_west [expr {[$die xMax] - round($strip_width * $dbu)}]
+set gap_box [list [expr {$strip_west - round($spine_strap_gap * $dbu)}] $spine_bottom $strip_west $spine_top]
+set gap [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M5] {*}$gap_box]
+puts "pdn: no spine M5 straps in [lmap value $gap_box {expr {$value / double($dbu)}}] um"
+
 # join the slices' M6 supply pins to the M7 straps
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells $slice_master
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 pdngen
+odb::dbObstruction_destroy $gap
 check_supply
 
 write_db $build_dir/pdn.odb
 puts "pdn: wrote $build_dir/pdn.odb"
 
 # find the mesh straps of each net
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 foreach net {VDD VSS} {
   set rows_m8($net) {}
   set columns_m9($net) {}

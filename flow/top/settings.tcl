@@ -33,6 +33,12 @@ set row_halo_y $top_die_margin
 # Space the V6 and V8 cuts wider than pdngen packs them, which the deck's
 # via spacing rules fail.
 set v6_cut_pitch 0.078
+
+# The spine's M5 straps stop this far, in um, short of the east strip. Each
+# strap pair's via stacks down to the rails take M4 tracks at every row,
+# and the last two pairs stood where the spine's whole flow into the strip
+# crosses (run top-r6); the rails there are fed from the pairs either side.
+set spine_strap_gap 10.8
 set v8_cut_pitch 0.114
 
 # M7 straps every two slice strap pitches. The M8 and M9 mesh puts three or
@@ -73,6 +79,12 @@ if {[file exists $slice_lib]} {
 set slice_lib_ff [string map {_ss.lib _ff.lib} $slice_lib]
 set slice_offset_limit 20
 
-# global route
-set top_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# global route. The horizontal layers are derated less than the vertical
+# ones: every wire from the slices' pins to the merge crosses into the
+# east strip within the spine's 40 um, and the second global route of run
+# top-r6's repair stage left 87 edges over there at 25% on every layer.
+# The same placement routed with 15% on M2, M4 and M6 and the spine's last
+# two M5 strap pairs left out (below) had no overflow and no detour, and
+# read setup -9.5 ps and hold -9.3 ps at SS.
+set top_layer_adjustments {M2 0.15 M3 0.25 M4 0.15 M5 0.25 M6 0.15 M7 0.25}
 set grt_congestion_iterations 50
