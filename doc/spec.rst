@@ -548,8 +548,12 @@ Slices route on M2 to M6 and the top on M2 to M7. The slice grid has M1
 and M2 rails and M5 and M6 straps, with a macro grid over each SRAM's M4
 supply pins; its M6 straps are its supply pins. The top grid is an M8 and
 M9 mesh with vias through M7 to the slices' M6 pins and to the spine's own
-straps. The chip's bumps over the block are modelled as VDD and VSS feed
-points on M9 every 50 um, each the size of a 16 um pad.
+straps. The spine's M5 straps stop 10.8 um short of the east strip, where
+every wire from the slices into the strip crosses and each strap pair's
+via stacks would take M4 tracks at every row; the rails there are fed by
+the strap pairs on either side. The chip's bumps over the block are
+modelled as VDD and VSS feed points on M9 every 50 um, each the size of a
+16 um pad.
 
 Static IR drop is limited to 3% per rail, shared out as 2.0% for the top
 and 1.0% for the slice, because the drops of the two levels add. Macro power
@@ -568,7 +572,11 @@ corner per session, from a constraint file without ``set_driving_cell``.
 With the driving cell, every arc gains about 25 ps and hides hold misses at
 the top. The slice keeps 5 ps of hold margin at its ports for the
 difference between flat and hierarchical timing. SRAM clock pins hang on the
-register tree. ``fab_clk`` enters on the south edge and clocks only the
+register tree, each SRAM on a leaf buffer of its own. Each session way's
+write gate is fed from the level of the register tree that brings the
+way's write registers nearest the mean register latency, so that the short
+paths into them need no hold delay on gates that the long paths from the
+centre column share. ``fab_clk`` enters on the south edge and clocks only the
 east strip's AHB-Lite logic.
 
 Wide pipeline registers are clock-gated by stage valid through
