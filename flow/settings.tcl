@@ -115,15 +115,17 @@ set flop_padding 5
 set setup_margin 10
 set hold_margin 5
 
-# The slice's routed repair aims higher, since the route of every net that
-# follows it moves the wires it was made on. In run slice-r9 the repair
-# met +10.4 ps setup and +5.0 ps hold at FF, and the route left -105.2 ps
-# and -23.1 ps; from the first global route to the first detailed route
-# of the same cells the worst 400 endpoints lost 16 ps at the median and
-# 60 to 110 ps at the worst, with 10% to 25% more wire capacitance on the
-# worst paths' nets.
+# The slice's routed repair aims higher on setup, since the route of every
+# net that follows it moves the wires it was made on. In run slice-r9 the
+# repair met +10.4 ps setup and +5.0 ps hold at FF, and the route left
+# -105.2 ps and -23.1 ps; from the first global route to the first
+# detailed route of the same cells the worst 400 endpoints lost 16 ps at
+# the median and 60 to 110 ps at the worst, with 10% to 25% more wire
+# capacitance on the worst paths' nets. Hold keeps the stages' margin: at
+# 20 ps the repair of run slice-r10 put in 6,179 delay cells, and 218 of
+# them could not be legalized.
 set eco_setup_margin 50
-set eco_hold_margin 20
+set eco_hold_margin $hold_margin
 set hold_buffer_percent 30
 set hold_cells HB*xp67_ASAP7_75t_*
 set hold_displacement {60 60}
