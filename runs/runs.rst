@@ -390,3 +390,13 @@ without taps and macros.
      - not routed
      - 9,098 um2 (placed)
      - top-r6.rst
+   * - top-r7
+     - top
+     - spine's last two M5 strap pairs left out and horizontal layers derated 15%, on views of slice-r9's repaired slice; stopped in the repair stage
+     - -9.2 ps after the first global route
+     - -88.3 ps
+     - -50.8 ps (SS, global route)
+     - 175 after repair
+     - not routed
+     - 9,094 um2 (placed)
+     - top-r7.rst
