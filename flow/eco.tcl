@@ -207,6 +207,21 @@ global_route -resistance_aware -congestion_report_file $report_dir/eco_congestio
 estimate_parasitics -global_routing
 report_corners "routed globally again"
 
+# Repair once more on the fresh global routes, which the detailed route
+# follows, and route again globally only the nets that this round
+# changes. In run slice-r10 the fresh routes took one net of a placement
+# buffer 120 um from its loads (place5759, 70 fF) onto wires that read
+# -313.5 ps, after the repair had met +50.0 ps on the extracted ones, and
+# the detailed route left -372.6 ps.
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes 10
+repair_hold_both_modes
+detailed_placement -max_displacement $hold_displacement
+check_placement
+global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/eco_congestion_again.rpt
+estimate_parasitics -global_routing
+report_corners "repaired on the fresh global routes"
+
 # fill and route in detail
 filler_placement $fill_cells
 check_placement

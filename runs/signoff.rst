@@ -252,6 +252,40 @@ parasitics, corners, crossings, lvs, bench (15 runs), coverage,
 exceptions, constrained, clocks, sdc, macros, rtl, gatesim, drc, mutants,
 power, ir and goals (die 17,044 um2).
 
+Slice, signoff-slice-6
+----------------------
+
+``signoff run signoff/tre_slice.toml --record -j 6`` judged run slice-r10's
+slice after its second routed-repair attempt (runs/slice-r10.rst), in
+11.4 minutes::
+
+    SIGNOFF OPEN tre_slice (not signed off): 25 passed; open: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - slack
+     - setup -372.6 ps at SS, 23 of 15,954 endpoints, -1,845 ps in all,
+       from ``u_table_update.read_pointer`` into
+       ``g_way[3].u_way.u_sram.write_data[92]`` through ``place5759``'s
+       70 fF net; -71.2 ps at TT; hold -12.6 ps at FF (10 endpoints) and
+       -2.4 ps at TT, from a way's entry register into its own write
+       register's scan input; hold at SS met
+   * - electrical
+     - 98 pins over the slew limit at SS (worst 1,234 ps at ``_23123_/C``,
+       on the same net), 45 at TT, 26 at FF
+   * - routing
+     - one M3 spacing violation between VSS and ``_09616_`` at 28.433,
+       129.060 um, the router's one violation left
+   * - power, ir
+     - pass: 50.0 mW; VDD 0.78%, VSS 0.74% against 1%
+
+Passed: lock, design, placement, grid, size, structure, equiv, lvs,
+parasitics, corners, crossings, macros, exceptions, constrained, clocks,
+sdc, bench, coverage, rtl, power, ir, gatesim, drc, mutants and goals.
+
 Top, signoff-top-2
 ------------------
 
