@@ -390,6 +390,16 @@ without taps and macros.
      - not routed
      - 9,098 um2 (placed)
      - top-r6.rst
+   * - slice-r10
+     - slice
+     - slice-r9's placement, write gates climbing the register tree, routed, repaired with a second round on the fresh global routes, GDS, views, sign-off runs signoff-slice-6 and signoff-slice-7
+     - -42.5 ps routed; -47.5 ps after repair
+     - -313.9 ps routed; -109.0 ps after repair
+     - -24.6 ps (FF, routed); 0.0 ps (FF, after repair)
+     - 0
+     - 4 (router), 1 after repair
+     - 4,963 um2
+     - slice-r10.rst
    * - top-r7
      - top
      - spine's last two M5 strap pairs left out and horizontal layers derated 15%, on views of slice-r9's repaired slice; stopped in the repair stage

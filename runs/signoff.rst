@@ -252,6 +252,39 @@ parasitics, corners, crossings, lvs, bench (15 runs), coverage,
 exceptions, constrained, clocks, sdc, macros, rtl, gatesim, drc, mutants,
 power, ir and goals (die 17,044 um2).
 
+Slice, signoff-slice-7
+----------------------
+
+``signoff run signoff/tre_slice.toml --record -j 8`` judged run slice-r10's
+slice after its third routed-repair attempt, the repair as the flow now
+runs it (runs/slice-r10.rst), in about 12 minutes::
+
+    SIGNOFF OPEN tre_slice (not signed off): 25 passed; open: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - slack
+     - setup -47.5 ps at SS, 6 of 15,954 endpoints, -107.3 ps in all, from
+       ``u_table_update.read_pointer`` into
+       ``g_way[3].u_way.u_sram.write_data[92]`` through ``place5759``'s
+       72 fF net; the other 35 items pass, hold at SS, TT and FF among them
+   * - electrical
+     - 90 pins over the slew limit at SS (worst 1,207 ps at ``_23123_/B``,
+       on the same net), 32 at TT, 26 at FF
+   * - routing
+     - one M3 spacing violation between VSS and ``_16552_`` at 28.433,
+       116.640 um, the router's one violation left
+   * - power, ir
+     - pass: 50.0 mW; VDD 0.79%, VSS 0.79% against 1%
+
+Passed: lock, design, placement, grid, size, structure, parasitics,
+corners, lvs, equiv, crossings, macros, coverage, bench, power, rtl, ir,
+gatesim, drc, exceptions, constrained, clocks, sdc, mutants and goals
+(die 17,044 um2). The figures are those in ``runs/signoff.csv``.
+
 Slice, signoff-slice-6
 ----------------------
 

@@ -4,9 +4,9 @@ Slice with its write gates at the register latency, run slice-r10
 Run slice-r10 is the fifth attempt at the slice's setup class and the
 second at its hold class. It keeps run slice-r9's netlist and placement
 (``place.odb``) and changes the clock tree stage, and the routed repair's
-setup margin. Its stages ran one session each outside make, in a build
-folder of their own, with the flow files of this commit's parent and
-four threads (six for the repair stage): ``flow/cts.tcl``,
+setup margin. Its stages ran one session each outside make, in build
+folders of their own, four threads (six and eight for the repair
+attempts), with the flow files of the attempts named below: ``flow/cts.tcl``,
 ``flow/grt.tcl``, ``flow/route.tcl``, ``flow/eco.tcl``, ``flow/final.tcl``,
 ``scripts/gds.py`` and ``flow/views.tcl`` one corner a session, as the
 Makefile runs them.
@@ -137,3 +137,34 @@ did not move it; on the detailed route's own wires the path passed. A
 fresh global route of ``route.odb`` before the repair (every wire taken
 off, trial session) read -12.6 ps, so the loss comes with the repair's
 changes on that route. The stage took 3,627 s on six threads and 14.9 GB.
+
+Attempt 3 (the repair as committed, eight threads) adds a repair round on
+the fresh global routes, whose estimates the detailed route follows, and
+routes again globally only the nets that round changes::
+
+    eco: routed globally again: setup WNS -313.5 ps, TNS -1227.6 ps at SS, hold WNS -14.4 ps at FF, 3.6 ps at SS, 77 pins over the slew limit
+    eco: repaired on the fresh global routes: setup WNS -2.0 ps, TNS -2.0 ps at SS, hold WNS 5.0 ps at FF, 18.1 ps at SS, 67 pins over the slew limit
+    eco: 1 router violations
+    eco: routed again: setup WNS -47.5 ps, TNS -109.0 ps at SS, hold WNS 0.0 ps at FF, 13.7 ps at SS, 90 pins over the slew limit
+    reports: eco register SS arrival 282.9 to 446.3 ps, mean 333.1 ps, skew 163.5 ps
+    reports: eco 30451 cells, 1080 clock buffers, 4061 hold buffers, 28398 fill, cell area 4963 um2, 71.2% of the rows
+
+The detailed route converged (one violation) on the incremental guides of
+this small round. The worst path is still the one through ``place5759``,
+now a BUFx10 on a 72.2 fF net, where the AND3x4 at its far end takes
+624 ps: sizing does not mend a buffer placed 120 um from its loads, and
+no stage moves it. The stage took 2,827 s on eight threads and 15.5 GB.
+Final database, GDS and views followed (``flow/final.tcl``,
+``scripts/gds.py``, ``flow/views.tcl``), and sign-off run
+signoff-slice-7 judged it (runs/signoff.rst).
+
+Not done
+--------
+
+- ``place5759``: the placement stage's buffer 120 um from its loads is not
+  moved, so its net stays the worst setup path (-47.5 ps at SS).
+- The 90 pins over the slew limit after the last route (12 before it) are
+  not mended.
+- The write gates of ways 1 to 3 stop 41 to 71 ps after the mean latency,
+  at the 40 um reach.
+- The layout picture in the specification is still slice-r9's.

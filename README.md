@@ -22,15 +22,15 @@ northeast corner. The routed slice with its cell density is pictured in
 the specification (`doc/spec.rst`, Floorplan).
 
 The design is **not signed off**. The slice of the current RTL was built
-to GDS and views in run slice-r9 and judged by sign-off run
-signoff-slice-5: OPEN on routing (one M3 spacing violation), setup slack
-(-100.3 ps at SS), hold (-29.3 ps at FF) and slew (67 pins), each listed;
-its power, IR, DRC, LVS, bench, coverage and mutant checks pass. The top's
-last sign-off run (signoff-top-2, FAIL) is of run top-r3, on the RTL
-before the changes listed under RTL freeze; the top on the current flow
-(run top-r6) stopped in its repair stage on a congested global route.
-`make signoff` has not been run from a clean checkout. What is open is
-listed below and in `signoff/pending`.
+to GDS and views in run slice-r10 and judged by sign-off run
+signoff-slice-7: OPEN on setup slack (-47.5 ps at SS, 6 endpoints), slew
+(90 pins) and routing (one M3 spacing violation), each listed; hold is met
+at every corner, and its power, IR, DRC, LVS, bench, coverage and mutant
+checks pass. The top's last sign-off run (signoff-top-2, FAIL) is of run
+top-r3, on the RTL before the changes listed under RTL freeze; the top on
+the current flow (runs top-r6 and top-r7) stopped in its repair stage on a
+congested global route. `make signoff` has not been run from a clean
+checkout. What is open is listed below and in `signoff/pending`.
 
 ## RTL freeze
 
@@ -54,11 +54,11 @@ timing figures are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.0 ns, WNS >= 0 | slice -163.5 ps, 198 endpoints, routed clean and repaired, RTL before the freeze changes | signoff-slice-4 on slice-r6 |
-| | | slice on the current RTL: -100.3 ps, 46 endpoints, routed and repaired; +10.4 ps after repair before its route | signoff-slice-5 on slice-r9 |
+| | | slice on the current RTL: -47.5 ps, 6 endpoints, routed and repaired, on one placement buffer's 72 fF net | signoff-slice-7 on slice-r10 |
 | | | top -131.2 ps, 288 endpoints, on the slices' scan inputs, which are now timed in shift mode only; -38 ps on the update engine | signoff-top-2 on top-r3 |
 | | | flat, top with slices: -487.5 ps, into the slices' scan inputs | flat timing on slice-r6 and top-r3 |
 | hold at FF and SS | >= 0 with 8 ps uncertainty | slice met (+0.9 ps at FF) | signoff-slice-4 on slice-r6 |
-| | | slice on the current RTL: -29.3 ps at FF, 15 endpoints, into a way's write register | signoff-slice-5 on slice-r9 |
+| | | slice on the current RTL: met at SS, TT and FF | signoff-slice-7 on slice-r10 |
 | | | top -31.8 ps at SS, from the slices' hout_data into the merge; flat -88.5 ps at SS | signoff-top-2, flat timing |
 | fabric clock | 2.5 ns | routed; shift and func setup met at SS | top-r3 |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the constraints; early check passes | ci |
@@ -73,7 +73,7 @@ timing figures are estimates.
 | core cycles per update per slice | at most 64 | 63 | bench workload |
 | table fill at the first FULL, ordered and strided TEIDs | within 5 points of random TEIDs | 7 of 8 patterns within; consecutive TEIDs from 0x12345678 reach 62.70% against 68.23% (5.53 points) | `make fill-bench`, RTL |
 | line and branch coverage from the bench | at least 90% | top 99.6% of lines, 99.3% of branches; slice 100% and 100% | sign-off coverage check in CI at commit 4c50c78 |
-| cells, slice | 26,000 planned, 52,000 ceiling | 22,632 (synthesis), 24,491 placed, 30,430 routed and repaired (with 4,095 hold and 1,081 clock buffers) | slice-r9 |
+| cells, slice | 26,000 planned, 52,000 ceiling | 22,632 (synthesis), 24,491 placed, 30,451 routed and repaired (with 4,061 hold and 1,080 clock buffers) | slice-r10 |
 | cells, top own logic | 45,000 planned, 90,000 ceiling | 45,700 (synthesis), 48,206 placed | top synthesis and placement on the current RTL (top-r5) |
 | cells, engine | 224,000 as placed | 244,134 placed (eight slices of 24,491 and the top's 48,206) | slice-r8, top-r5 |
 | SRAMs | 72 | 72 (nine in each of the eight slices) | slice-r8 |
@@ -87,22 +87,35 @@ timing figures are estimates.
 
 ## What is open
 
-- The slice (run slice-r9, sign-off run signoff-slice-5) misses setup by
-  100.3 ps at SS, hold by 29.3 ps at FF, and has 67 pins over the slew
-  limit and one M3 spacing violation. Its global routes are now
-  resistance-aware, which ended the clock-tree detours of run slice-r8
-  (setup after the detailed route -221.6 to -81.3 ps, hold -175.0 to
-  -39.2 ps). The repair stage meets setup and hold before its route
-  (+10.4 ps, +5.0 ps), but its route of every net from fresh guides, the
-  only one that converged, moves the wires the repair was made on
-  (runs/slice-r9.rst). On the incremental guides, the route stalled near
-  2,900 violations, and a trial second round on the changed nets alone
-  did not converge either (1,721 after eight passes).
+- The slice (run slice-r10, sign-off run signoff-slice-7) misses setup by
+  47.5 ps at SS on six endpoints, and has 90 pins over the slew limit and
+  one M3 spacing violation; hold is met. Two causes were mended in that
+  run (runs/slice-r10.rst): the way's write registers, clocked 108 to
+  159 ps after the mean behind their SRAMs' leaves, took delay cells on
+  gates shared with the long paths (their gates now climb the register
+  tree, and the detailed route's setup went from -81.3 to -42.5 ps); and
+  the route of every net from fresh guides after the routed repair lost
+  what the repair had met (a second repair round on those guides now
+  precedes the detailed route: -372.6 to -47.5 ps). The worst path is a
+  placement buffer (`place5759`) 120 um from its loads, which no stage
+  moves, and the worst slew misses lie on its net.
 - Run top-r6, the top on the resistance-aware routes and views of slice-r9's
   detailed route, had the best setup of any top run after its first global
   route (-15.8 ps at SS), but its repair stage's hold buffers left 87
   edges over capacity at the east strip's mouth (x = 401 um, y = 181 to
-  208 um), and it stopped there (runs/top-r6.rst).
+  208 um), and it stopped there (runs/top-r6.rst). The column was that of
+  the spine's last M5 strap pair before the strip, whose via stacks take M4
+  tracks at every row.
+- Run top-r7 left the spine's last two M5 strap pairs out and derated the
+  horizontal layers 15% (trials on top-r6's placement: no overflow, setup
+  -9.5 ps). Its first global route had no overflow and setup -9.2 ps at SS,
+  and its repair met setup and hold on its own global routes (+10.0 ps,
+  +5.9 ps), but the repair stage's second global route left 175 edges
+  over (172 on M6, at most one track each), 24% more wire and 103 nets
+  with missing routes, and the stage stopped on its overflow check
+  (runs/top-r7.rst). The cause of those detours is not found, and the IR
+  drop of the spine's east end without its two strap pairs was not
+  analysed.
 - Run top-r5 took the top through the closure flow on the slice-r6 views.
   Routed clean, sign-off's timing groups read setup -13.1 ps and hold
   -29.4 ps at SS (functional scan misses gone, routing clean), but the
