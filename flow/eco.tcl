@@ -136,15 +136,17 @@ report_corners "drivers sized"
 # buffers.
 set slew_margin 20
 set cap_margin 20
+# repeaters on long wires, as at the global-route stage
+set max_wire_length 80
 # The routed repair aims higher than the stages before it (settings).
 set hold_margin $eco_hold_margin
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 report_corners "slew repaired"
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes 10
 report_corners "setup repaired"
 repair_hold_both_modes
 report_corners "hold repaired"
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes 10
 report_corners "setup repaired again"
 

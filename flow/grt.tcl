@@ -73,7 +73,15 @@ foreach net [$block getNets] {
 # Repair at global route. Hold waits for the extracted wires: on global
 # routes a few short clock nets to the SRAMs read 50 fF, and hold read
 # -68.8 ps against -1.4 ps after the tree.
-repair_design
+#
+# Wires longer than max_wire_length (um) get repeaters. The resizer's own
+# limit is 151 um here, so the buffers that the tree stage put beside
+# their drivers kept wires of 120 to 145 um across the slice to the
+# template stage registers (place5759 on stage_data[29] among them); after
+# the detailed route of run slice-r10 such a net read 1,207 ps of slew and
+# carried the worst path.
+set max_wire_length 80
+repair_design -max_wire_length $max_wire_length
 detailed_placement -max_displacement $hold_displacement
 repair_timing -setup -setup_margin $setup_margin -max_passes 10
 foreach inst $tree_cells {
