@@ -20,7 +20,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_route_layer-$top_route_layer -clock $clock_min_route_layer-$top_route_layer
 
 # Route globally again for the router's guides. The repair stage left the
-# same placement, so this gives its routes.
+# same placement, so this gives its routes, with the constraints read
+# first as there, since the router weighs nets by their slack.
+read_mode func
 set overflow [route_globally $report_dir/route_congestion.rpt]
 if {$overflow > 0} {
   error "route: $overflow overflow on the repaired placement"

@@ -19,7 +19,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_route_layer-$top_route_layer -clock $clock_min_route_layer-$top_route_layer
 set_dont_use $dont_use
 
-# time on the global routes
+# Time on the global routes. The resistance-aware router weighs nets by
+# their slack, so the constraints are read before it: routed without them,
+# the same placement read -27.7 ps (TNS -957.5 ps) against the global-route
+# stage's -21.6 ps (TNS -189.0 ps), which it gives with them (run top-r8).
+read_mode func
 route_globally $report_dir/repair_congestion_before.rpt
 estimate_parasitics -global_routing
 read_mode func
