@@ -107,7 +107,7 @@ $(SLICE)/eco.spef: $(SLICE)/eco.odb
 	@test -f $@
 
 # flavour swaps on the routed wires, final database, DEF and parasitics
-$(eval $(call openroad_stage,tre_slice,final,flow/final.tcl,constraints/tre_slice.sdc $(SLICE)/eco.odb $(SLICE)/eco.spef))
+$(eval $(call openroad_stage,tre_slice,final,flow/final.tcl,constraints/tre_slice.sdc flow/flavours.tcl $(SLICE)/eco.odb $(SLICE)/eco.spef))
 $(SLICE)/final.def $(SLICE)/final.spef: $(SLICE)/final.odb
 	@test -f $@
 

@@ -93,7 +93,9 @@ foreach net [$block getNets] {
 puts "eco: [llength $tree_cells] tree buffers held"
 
 # Repair slew with margin, since the new wires of buffered nets are only
-# estimated here. Then setup at SS, hold at SS and FF in both modes with
+# estimated here. Setup aims at the slice's routed-repair margin, since the
+# route of the changed nets moves the wires it was made on (run top-r5:
+# +11.6 ps after repair, -121.4 ps after the route). Then setup at SS, hold at SS and FF in both modes with
 # the kit's delay cells, slew again for the delay cells, and setup once more.
 set slew_margin 20
 set cap_margin 20
@@ -103,13 +105,13 @@ repair_design_free func -slew_margin $slew_margin -cap_margin $cap_margin
 report_corners "slew repaired" func
 puts "eco: slew repaired, [sta::max_slew_violation_count] pins over the slew limit"
 puts "eco: repair setup"
-repair_timing -setup -setup_margin $setup_margin -max_passes 10
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes 10
 report_corners "setup repaired" func
 puts "eco: repair hold"
 repair_hold_both_modes read_mode
 report_corners "hold repaired" func
 repair_design_free func -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -max_passes 10
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes 10
 report_corners "setup repaired again" func
 
 # The last setup round undid part of the hold repair (-7.9 ps at FF in run
@@ -192,19 +194,17 @@ check_placement
 global_connect
 check_supply
 
-# Write the databases and the netlist without fill and taps before
-# extracting, since extraction drops the router's patches.
+# Write the database before extracting, since extraction drops the
+# router's patches. The final stage swaps flavours on these wires and
+# writes the final database, DEF, netlist and parasitics.
 write_db $build_dir/eco.odb
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/final.v
-puts "eco: wrote $build_dir/eco.odb, final.odb, final.def and final.v"
+puts "eco: wrote $build_dir/eco.odb"
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/final.spef
+write_spef $build_dir/eco.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/final.spef
+  read_spef -corner $corner $build_dir/eco.spef
 }
-puts "eco: wrote $build_dir/final.spef"
+puts "eco: wrote $build_dir/eco.spef"
 
 # report both modes at both corners with the new parasitics
 set summary {}
