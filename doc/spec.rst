@@ -584,6 +584,24 @@ Wide pipeline registers are clock-gated by stage valid through
 valid and control bits stay on the free-running clock, so a reset always
 reaches every register.
 
+Timing repair
+~~~~~~~~~~~~~
+
+Both levels repair setup after the tree with 10 ps of margin and hold with
+5 ps, at SS and FF in both modes, with the kit's delay cells as the only
+hold buffers. At the slice's global route, wires longer than 80 um get
+repeaters: the resizer's own limit in this kit (151 um) let buffers stand
+beside their drivers with 120 to 145 um of wire to their loads, which the
+detailed route made slow. The routed repair of each level aims at +50 ps
+of setup, since the detailed route of the changed nets takes back part of
+what it reached. The slice's routed repair then routes every net globally
+afresh and repairs once more on those routes before its last detailed
+route. The last step at each level swaps cell flavours (LVT, RVT and SLVT
+twins, which differ only in their implants) on the routed wires, which
+needs no new routing; delay cells and tree buffers are held, and the
+swaps are taken back whole if they cost setup, or hold below zero. SLVT
+stays below a third of the cells.
+
 Timing budgets
 --------------
 

@@ -27,7 +27,7 @@ top-early: $(TOP)/synth.v
 
 # clock tree and global route
 $(eval $(call openroad_stage,tre_top,cts,flow/top/cts.tcl,$(TOP_FLOW) flow/top/corners.tcl constraints/tre_top.sdc $(TOP_SLICE_LIBS) $(TOP)/place.odb))
-$(eval $(call openroad_stage,tre_top,grt,flow/top/route.tcl,$(TOP_FLOW) constraints/tre_top.sdc $(TOP_SLICE_LIBS) $(TOP)/cts.odb))
+$(eval $(call openroad_stage,tre_top,grt,flow/top/route.tcl,$(TOP_FLOW) flow/top/corners.tcl constraints/tre_top.sdc $(TOP_SLICE_LIBS) $(TOP)/cts.odb))
 
 .PHONY: top-cts top-grt
 top-cts: $(TOP)/cts.odb

@@ -26,8 +26,16 @@ proc read_corners {} {
 # Read the constraints of a mode once the parasitics are in place. The
 # port budgets count from the register nearest the mean clock arrival,
 # and that register is chosen while the SDC is read.
+#
+# A read adds to the constraints already read, so a mode read after the
+# other keeps the other's exceptions: shift mode read after functional mode
+# kept the cut scan ports, and hold on the scan input ports read -2.2 ps
+# where a session of its own reads -120.5 ps (run top-r8). The functional
+# mode's cuts are taken off first.
 proc read_mode {mode} {
   set ::clock_tree_built 1
+  unset_path_exceptions -from [get_ports scan_in*]
+  unset_path_exceptions -to [get_ports scan_out*]
   read_constraints $mode
 }
 

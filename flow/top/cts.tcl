@@ -146,8 +146,7 @@ if {$slice_timed && $worst_offset > $slice_offset_limit} {
 puts [format "cts: slices up to %.1f ps off the spine's registers, with %.1f ps of slice latency" $worst_offset $slice_clock_latency]
 
 # time against the built tree
-set ::clock_tree_built 1
-read_constraints func
+read_mode func
 report_corners "after clock tree" func
 
 # repair setup, then hold at both corners
@@ -161,11 +160,11 @@ report_corners "after hold repair" func
 # Repair hold in shift mode too. Its 10 ns period leaves room for the hold
 # buffers at the ingress inputs that functional setup refused, and scan mode
 # opens reset paths of its own.
-read_constraints shift
+read_mode shift
 report_corners "after hold repair" shift
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 report_corners "after shift hold repair" shift
-read_constraints func
+read_mode func
 
 # legalize
 detailed_placement
@@ -182,7 +181,7 @@ if {$slice_timed} {
 # final timing, both modes
 report_corners placed func
 report_checks -path_delay max -group_path_count 5 -format end
-read_constraints shift
+read_mode shift
 report_corners placed shift
 report_checks -path_delay max -group_path_count 5 -format end
 

@@ -3,6 +3,7 @@
 set stage_name grt
 source flow/common.tcl
 source flow/top/settings.tcl
+source flow/top/corners.tcl
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
@@ -178,7 +179,7 @@ foreach {name box} [concat $regions {other {}}] {
 # timing on the global routes
 estimate_parasitics -global_routing
 foreach mode {func shift} {
-  read_constraints $mode
+  read_mode $mode
   foreach corner {ss ff} {
     set scene [sta::find_scene $corner]
     puts [format "grt: %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $mode $corner \
