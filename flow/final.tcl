@@ -23,6 +23,9 @@ set ::clock_tree_built 1
 read_constraints func
 set block [ord::get_db_block]
 set_dont_use $dont_use
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_route_layer-$max_route_layer
 
 # flavour swaps on the routed wires, aiming at the stages' setup margin
 source flow/flavours.tcl

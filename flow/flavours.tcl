@@ -36,6 +36,10 @@ proc swap_flavours {reader margin} {
   lassign [flavour_slack $reader func] setup hold
   puts [format "%s: routed, setup WNS %.1f ps at SS, hold WNS %.1f ps (func), %.1f ps (shift)" \
     $::stage_name $setup $hold $shift_hold]
+  # The global router follows every master swap, and without its
+  # incremental mode open it crashed on the first one (signal 11 in
+  # addDirtyNet). The guides it routes again are not used after this.
+  global_route -start_incremental
   repair_timing -setup -sequence vt_swap -setup_margin $margin -max_passes 10
   set swaps {}
   foreach inst [$block getInsts] {
@@ -58,11 +62,17 @@ proc swap_flavours {reader margin} {
     dict for {name old} $swaps {
       replace_cell $name $old
     }
-    lassign [flavour_slack $reader shift] - new_shift_hold
-    lassign [flavour_slack $reader func] new_setup new_hold
-    puts [format "%s: swaps taken back, setup WNS %.1f ps at SS, hold WNS %.1f ps (func), %.1f ps (shift)" \
-      $::stage_name $new_setup $new_hold $new_shift_hold]
+    # The resizer re-estimates the wires of the cells it touches, so the
+    # slack read now is not that of the routed wires: only the masters are
+    # checked.
+    foreach inst [$block getInsts] {
+      if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+        error "$::stage_name: [$inst getName] is not back on [dict get $masters [$inst getName]]"
+      }
+    }
+    puts "$::stage_name: [dict size $swaps] swaps taken back, every cell on its routed master"
   }
+  global_route -end_incremental
   foreach inst $held {
     $inst setDoNotTouch 0
   }

@@ -17,6 +17,9 @@ foreach corner {ss ff} {
 puts "final: read $build_dir/eco.odb and eco.spef at SS and FF"
 set block [ord::get_db_block]
 set_dont_use $dont_use
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_route_layer-$top_route_layer -clock $clock_min_route_layer-$top_route_layer
 
 # flavour swaps on the routed wires, aiming at the stages' setup margin
 swap_flavours read_mode $setup_margin
