@@ -103,11 +103,8 @@ $(SLICE)/route.spef: $(SLICE)/route.odb
 # repair on the extracted wires, with a detailed route of the changed nets
 $(eval $(call openroad_stage,tre_slice,eco,flow/eco.tcl,flow/route_reports.tcl constraints/tre_slice.sdc $(SLICE)/route.odb $(SLICE)/route.spef))
 
-$(SLICE)/eco.spef: $(SLICE)/eco.odb
-	@test -f $@
-
-# flavour swaps on the routed wires, final database, DEF and parasitics
-$(eval $(call openroad_stage,tre_slice,final,flow/final.tcl,constraints/tre_slice.sdc flow/flavours.tcl $(SLICE)/eco.odb $(SLICE)/eco.spef))
+# final database, DEF and parasitics
+$(eval $(call openroad_stage,tre_slice,final,flow/final.tcl,$(SLICE)/eco.odb))
 $(SLICE)/final.def $(SLICE)/final.spef: $(SLICE)/final.odb
 	@test -f $@
 

@@ -45,9 +45,8 @@ $(eval $(call openroad_stage,tre_top,eco,flow/top/eco.tcl,$(TOP_TIMING) $(TOP)/r
 $(TOP)/eco.spef: $(TOP)/eco.odb
 	@test -f $@
 
-# flavour swaps on the routed wires, which give the final database, DEF,
-# netlist and parasitics
-$(eval $(call openroad_stage,tre_top,final,flow/top/final.tcl,$(TOP_TIMING) flow/flavours.tcl $(TOP)/eco.odb $(TOP)/eco.spef))
+# final database, DEF, netlist and parasitics
+$(eval $(call openroad_stage,tre_top,final,flow/top/final.tcl,$(TOP_TIMING) $(TOP)/eco.odb $(TOP)/eco.spef))
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 	@test -f $@
 

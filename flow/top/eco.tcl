@@ -195,8 +195,8 @@ global_connect
 check_supply
 
 # Write the database before extracting, since extraction drops the
-# router's patches. The final stage swaps flavours on these wires and
-# writes the final database, DEF, netlist and parasitics.
+# router's patches. The final stage writes the final database, DEF,
+# netlist and parasitics from it.
 write_db $build_dir/eco.odb
 puts "eco: wrote $build_dir/eco.odb"
 extract_parasitics -ext_model_file $extraction_rules

@@ -1,10 +1,13 @@
 # Top final database
 
+# The repaired top's database, DEF, netlist and parasitics, written from
+# the routed repair's database before extraction drops the router's
+# patches.
+
 set stage_name final
 source flow/common.tcl
 source flow/top/settings.tcl
 source flow/top/corners.tcl
-source flow/flavours.tcl
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
@@ -20,9 +23,6 @@ set_dont_use $dont_use
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_route_layer-$top_route_layer -clock $clock_min_route_layer-$top_route_layer
-
-# flavour swaps on the routed wires, aiming at the stages' setup margin
-swap_flavours read_mode $setup_margin
 
 # Write the database, DEF and the netlist without fill and taps, then
 # extract, since extraction drops the router's patches.
