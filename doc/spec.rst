@@ -596,11 +596,10 @@ detailed route made slow. The routed repair of each level aims at +50 ps
 of setup, since the detailed route of the changed nets takes back part of
 what it reached. The slice's routed repair then routes every net globally
 afresh and repairs once more on those routes before its last detailed
-route. The last step at each level swaps cell flavours (LVT, RVT and SLVT
-twins, which differ only in their implants) on the routed wires, which
-needs no new routing; delay cells and tree buffers are held, and the
-swaps are taken back whole if they cost setup, or hold below zero. SLVT
-stays below a third of the cells.
+route. Constraints read in a session add to those read before, so the
+top's stages take the functional mode's cuts of the scan ports off
+before they read shift mode, and read the constraints before each global
+route, whose resistance-aware mode weighs nets by their slack.
 
 Timing budgets
 --------------
