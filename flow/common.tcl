@@ -147,3 +147,15 @@ proc repair_hold_both_modes {{reader read_constraints}} {
   set_dont_use [get_lib_cells */$::hold_cells]
   $reader func
 }
+
+# Repair slew, capacitance and wire length with the test controls free,
+# since repair leaves a net under case analysis alone: the slice's scan_en
+# tree kept inputs at up to 998 ps of slew at SS (run slice-r11). Reading
+# the mode's constraints again holds them once more.
+proc repair_design_free {mode args} {
+  set controls [get_ports -quiet {scan_en scan_mode}]
+  unset_case_analysis $controls
+  puts "$::stage_name: [join [lmap port $controls {get_full_name $port}] { and }] free for repair"
+  repair_design {*}$args
+  read_constraints $mode
+}

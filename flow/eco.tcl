@@ -140,13 +140,13 @@ set cap_margin 20
 set max_wire_length 80
 # The routed repair aims higher than the stages before it (settings).
 set hold_margin $eco_hold_margin
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+repair_design_free func -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 report_corners "slew repaired"
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes 10
 report_corners "setup repaired"
 repair_hold_both_modes
 report_corners "hold repaired"
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+repair_design_free func -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes 10
 report_corners "setup repaired again"
 

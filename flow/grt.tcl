@@ -81,7 +81,7 @@ foreach net [$block getNets] {
 # the detailed route of run slice-r10 such a net read 1,207 ps of slew and
 # carried the worst path.
 set max_wire_length 80
-repair_design -max_wire_length $max_wire_length
+repair_design_free func -max_wire_length $max_wire_length
 detailed_placement -max_displacement $hold_displacement
 repair_timing -setup -setup_margin $setup_margin -max_passes 10
 foreach inst $tree_cells {

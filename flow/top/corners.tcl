@@ -70,16 +70,6 @@ proc route_globally {report} {
   return $overflow
 }
 
-# Repair slew, capacitance and wire length with scan_en and scan_mode free,
-# since repair leaves a net under case analysis alone. Reading the SDC again
-# holds them once more.
-proc repair_design_free {mode args} {
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  puts "$::stage_name: scan_en and scan_mode free for repair"
-  repair_design {*}$args
-  read_constraints $mode
-}
-
 # Check the constraints as check_constraints does, but let through the
 # endpoints that are unconstrained in functional mode only because the
 # scan inputs are cut there. Every other finding still stops the stage.
