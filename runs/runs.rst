@@ -410,3 +410,23 @@ without taps and macros.
      - not routed
      - 9,094 um2 (placed)
      - top-r7.rst
+   * - top-r8
+     - top
+     - trial on interim slice views (floorplan abstract, timing from the slice's tree stage); constraints read before the repair stage's global routes, modes read with the scan-port cuts taken off; detailed route stopped after its first pass
+     - -21.6 ps after the first global route; -7.6 ps after repair
+     - -189.0 ps; -25.1 ps after repair
+     - -23.1 ps (SS, global route); -3.0 ps (FF, after repair)
+     - 0 after repair
+     - not routed
+     - 9,094 um2 (placed)
+     - top-r8.rst
+   * - slice-r11
+     - slice
+     - built by make from synthesis; repeaters on wires over 80 um at the global route and in the routed repair; GDS, views, sign-off run signoff-slice-8
+     - -80.8 ps routed; -5.6 ps after repair
+     - -250.4 ps routed; -5.6 ps after repair
+     - -21.3 ps (FF, routed); -4.1 ps (FF, after repair)
+     - 0
+     - 3 (router), 1 after repair
+     - 5,098 um2
+     - slice-r11.rst

@@ -252,6 +252,45 @@ parasitics, corners, crossings, lvs, bench (15 runs), coverage,
 exceptions, constrained, clocks, sdc, macros, rtl, gatesim, drc, mutants,
 power, ir and goals (die 17,044 um2).
 
+Slice, signoff-slice-8
+----------------------
+
+``signoff run signoff/tre_slice.toml --record -j 8`` judged run slice-r11's
+slice (runs/slice-r11.rst), built by make from synthesis, in 14.6
+minutes beside a top run::
+
+    SIGNOFF OPEN tre_slice (not signed off): 25 passed; open: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - slack
+     - setup -5.6 ps at SS, 1 of 15,954 endpoints, from
+       ``u_table_update.read_pointer`` into
+       ``g_way[3].u_way.u_sram.write_data[94]``; hold -4.1 ps at FF in
+       both modes, 2 endpoints, from the input port ``hin_teid[22]``
+       into ``beat_teid[22]``; the other 33 items pass, setup at TT and
+       FF and hold at SS and TT among them
+   * - electrical
+     - 44 pins over the slew limit at SS (worst 977 ps at
+       ``scan_en_buffer_2_542/A``, 9 of them inputs of the scan_en tree's
+       second level), 16 at TT, 10 at FF
+   * - routing
+     - one M2 spacing violation between the template SRAM and ``net7582``
+       at 32.070, 143.829 um, the router's one violation left
+   * - power, ir
+     - pass: 50.1 mW; VDD 0.82%, VSS 0.72% against 1%
+
+Passed: lock, design, placement, grid, size, structure, equiv, lvs,
+parasitics, corners, coverage, macros, crossings, bench, exceptions,
+constrained, clocks, sdc, rtl, gatesim, power, drc, ir, mutants and goals
+(die 17,044 um2). The figures are those in ``runs/signoff.csv``. A first
+run of this sign-off on the same slice with the final stage's flavour
+swaps failed LVS on 8 open nets and was stopped; the swaps were taken
+out (runs/slice-r11.rst).
+
 Slice, signoff-slice-7
 ----------------------
 

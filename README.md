@@ -22,15 +22,16 @@ northeast corner. The routed slice with its cell density is pictured in
 the specification (`doc/spec.rst`, Floorplan).
 
 The design is **not signed off**. The slice of the current RTL was built
-to GDS and views in run slice-r10 and judged by sign-off run
-signoff-slice-7: OPEN on setup slack (-47.5 ps at SS, 6 endpoints), slew
-(90 pins) and routing (one M3 spacing violation), each listed; hold is met
-at every corner, and its power, IR, DRC, LVS, bench, coverage and mutant
-checks pass. The top's last sign-off run (signoff-top-2, FAIL) is of run
-top-r3, on the RTL before the changes listed under RTL freeze; the top on
-the current flow (runs top-r6 and top-r7) stopped in its repair stage on a
-congested global route. `make signoff` has not been run from a clean
-checkout. What is open is listed below and in `signoff/pending`.
+by make from synthesis to GDS and views in run slice-r11 and judged by
+sign-off run signoff-slice-8: OPEN on slack (setup -5.6 ps at SS on one
+endpoint, hold -4.1 ps at FF on two endpoints of an input port path),
+slew (44 pins) and routing (one M2 spacing violation), each listed; its
+power, IR, DRC, LVS, bench, coverage and mutant checks pass. The top's
+last sign-off run (signoff-top-2, FAIL) is of run top-r3, on the RTL
+before the changes listed under RTL freeze; the top on the current flow
+has not been routed (runs top-r6 to top-r9). `make signoff` has not been
+run from a clean checkout. What is open is listed below and in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -54,11 +55,11 @@ timing figures are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.0 ns, WNS >= 0 | slice -163.5 ps, 198 endpoints, routed clean and repaired, RTL before the freeze changes | signoff-slice-4 on slice-r6 |
-| | | slice on the current RTL: -47.5 ps, 6 endpoints, routed and repaired, on one placement buffer's 72 fF net | signoff-slice-7 on slice-r10 |
+| | | slice on the current RTL: -5.6 ps, 1 endpoint, routed and repaired | signoff-slice-8 on slice-r11 |
 | | | top -131.2 ps, 288 endpoints, on the slices' scan inputs, which are now timed in shift mode only; -38 ps on the update engine | signoff-top-2 on top-r3 |
 | | | flat, top with slices: -487.5 ps, into the slices' scan inputs | flat timing on slice-r6 and top-r3 |
 | hold at FF and SS | >= 0 with 8 ps uncertainty | slice met (+0.9 ps at FF) | signoff-slice-4 on slice-r6 |
-| | | slice on the current RTL: met at SS, TT and FF | signoff-slice-7 on slice-r10 |
+| | | slice on the current RTL: -4.1 ps at FF on 2 endpoints (input port path), met at SS and TT | signoff-slice-8 on slice-r11 |
 | | | top -31.8 ps at SS, from the slices' hout_data into the merge; flat -88.5 ps at SS | signoff-top-2, flat timing |
 | fabric clock | 2.5 ns | routed; shift and func setup met at SS | top-r3 |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the constraints; early check passes | ci |
@@ -73,7 +74,7 @@ timing figures are estimates.
 | core cycles per update per slice | at most 64 | 63 | bench workload |
 | table fill at the first FULL, ordered and strided TEIDs | within 5 points of random TEIDs | 7 of 8 patterns within; consecutive TEIDs from 0x12345678 reach 62.70% against 68.23% (5.53 points) | `make fill-bench`, RTL |
 | line and branch coverage from the bench | at least 90% | top 99.6% of lines, 99.3% of branches; slice 100% and 100% | sign-off coverage check in CI at commit 4c50c78 |
-| cells, slice | 26,000 planned, 52,000 ceiling | 22,632 (synthesis), 24,491 placed, 30,451 routed and repaired (with 4,061 hold and 1,080 clock buffers) | slice-r10 |
+| cells, slice | 26,000 planned, 52,000 ceiling | 22,632 (synthesis), 24,491 placed, 31,141 routed and repaired (with 4,066 hold and 1,080 clock buffers) | slice-r11 |
 | cells, top own logic | 45,000 planned, 90,000 ceiling | 45,700 (synthesis), 48,206 placed | top synthesis and placement on the current RTL (top-r5) |
 | cells, engine | 224,000 as placed | 244,134 placed (eight slices of 24,491 and the top's 48,206) | slice-r8, top-r5 |
 | SRAMs | 72 | 72 (nine in each of the eight slices) | slice-r8 |
@@ -87,18 +88,20 @@ timing figures are estimates.
 
 ## What is open
 
-- The slice (run slice-r10, sign-off run signoff-slice-7) misses setup by
-  47.5 ps at SS on six endpoints, and has 90 pins over the slew limit and
-  one M3 spacing violation; hold is met. Two causes were mended in that
-  run (runs/slice-r10.rst): the way's write registers, clocked 108 to
-  159 ps after the mean behind their SRAMs' leaves, took delay cells on
-  gates shared with the long paths (their gates now climb the register
-  tree, and the detailed route's setup went from -81.3 to -42.5 ps); and
-  the route of every net from fresh guides after the routed repair lost
-  what the repair had met (a second repair round on those guides now
-  precedes the detailed route: -372.6 to -47.5 ps). The worst path is a
-  placement buffer (`place5759`) 120 um from its loads, which no stage
-  moves, and the worst slew misses lie on its net.
+- The slice (run slice-r11, sign-off run signoff-slice-8) misses setup by
+  5.6 ps at SS on one endpoint and hold by 4.1 ps at FF on an input port
+  path, and has 44 pins over the slew limit (16 at TT, 10 at FF) and one
+  M2 spacing violation. In that run the global-route stage and the routed
+  repair put repeaters on wires over 80 um: the resizer's own limit is
+  151 um here, and the tree stage's buffers stood beside their drivers
+  with 120 to 145 um of wire (`place5759` of run slice-r10 among them).
+  Setup after the routed repair went from -47.5 to -5.6 ps
+  (runs/slice-r11.rst). Nine of the slew pins are inputs of the scan_en
+  tree, which repair left alone under case analysis; the flow now repairs
+  with scan_en free, which has not been built. A flavour swap on the
+  routed wires was tried in that run and withdrawn: the global router's
+  incremental mode, without which it crashed, took the wires of the nets
+  it touched (8 opens in sign-off's LVS).
 - Run top-r6, the top on the resistance-aware routes and views of slice-r9's
   detailed route, had the best setup of any top run after its first global
   route (-15.8 ps at SS), but its repair stage's hold buffers left 87
@@ -113,9 +116,20 @@ timing figures are estimates.
   +5.9 ps), but the repair stage's second global route left 175 edges
   over (172 on M6, at most one track each), 24% more wire and 103 nets
   with missing routes, and the stage stopped on its overflow check
-  (runs/top-r7.rst). The cause of those detours is not found, and the IR
-  drop of the spine's east end without its two strap pairs was not
-  analysed.
+  (runs/top-r7.rst). The IR drop of the spine's east end without its two
+  strap pairs was not analysed.
+- Run top-r8, a trial on interim slice views, found two faults in the top
+  flow (runs/top-r8.rst): the repair stage routed globally before reading
+  any constraints, so the resistance-aware router had no slack to weigh
+  (-27.7 ps there against the global-route stage's -21.6 ps on the same
+  placement; -101.9 against -9.2 ps in top-r7), and shift mode read after
+  functional mode kept the functional cuts of the scan ports, so the
+  shift-mode hold repair never saw the scan inputs (-120.5 ps read in a
+  session of its own). Both are mended; with them its repair stage's
+  second global route had no overflow (setup -7.6 ps, hold -3.0 ps at FF).
+  Its detailed route was stopped after the first pass. Run top-r9, on
+  slice-r11's views, was started on the mended flow and is recorded with
+  the stage it reached.
 - Run top-r5 took the top through the closure flow on the slice-r6 views.
   Routed clean, sign-off's timing groups read setup -13.1 ps and hold
   -29.4 ps at SS (functional scan misses gone, routing clean), but the
