@@ -40,21 +40,16 @@ $(eval $(call openroad_stage,tre_top,route,flow/top/detail.tcl,$(TOP_TIMING) $(T
 $(TOP)/route.spef: $(TOP)/route.odb
 	@test -f $@
 
-# repair on the extracted wires, with a detailed route of the changed nets
+# repair on the extracted wires, with a detailed route of the changed nets,
+# which gives the final database, DEF, netlist and parasitics
 $(eval $(call openroad_stage,tre_top,eco,flow/top/eco.tcl,$(TOP_TIMING) $(TOP)/route.odb $(TOP)/route.spef))
-$(TOP)/eco.spef: $(TOP)/eco.odb
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/eco.odb
 	@test -f $@
 
-# final database, DEF, netlist and parasitics
-$(eval $(call openroad_stage,tre_top,final,flow/top/final.tcl,$(TOP_TIMING) $(TOP)/eco.odb $(TOP)/eco.spef))
-$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
-	@test -f $@
-
-.PHONY: top-repair top-route top-eco top-final
+.PHONY: top-repair top-route top-eco
 top-repair: $(TOP)/repair.odb
 top-route: $(TOP)/route.odb
-top-eco: $(TOP)/final.odb
-top-final: $(TOP)/final.odb
+top-eco: $(TOP)/eco.odb
 
 # Stream-out, with the routed slice's own GDS in place of its abstract.
 # The slice's GDS comes from its own flow, which this target never starts.

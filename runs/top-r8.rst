@@ -83,7 +83,4 @@ Not done
 --------
 
 - No detailed route, routed repair, GDS or sign-off for top-r8.
-- The top's final stage (written in this session: it writes the final
-  database, DEF, netlist and SPEF from the routed repair, as the repair
-  stage did before) and the routed repair's +50 ps setup aim have not run
-  on a routed top.
+- The routed repair's +50 ps setup aim has not run on a routed top.

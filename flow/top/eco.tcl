@@ -94,9 +94,10 @@ puts "eco: [llength $tree_cells] tree buffers held"
 
 # Repair slew with margin, since the new wires of buffered nets are only
 # estimated here. Setup aims at the slice's routed-repair margin, since the
-# route of the changed nets moves the wires it was made on (run top-r5:
-# +11.6 ps after repair, -121.4 ps after the route). Then setup at SS, hold at SS and FF in both modes with
-# the kit's delay cells, slew again for the delay cells, and setup once more.
+# route of the changed nets moves the wires that it was made on (run
+# top-r5: +11.6 ps after repair, -121.4 ps after the route). Then setup at
+# SS, hold at SS and FF in both modes with the kit's delay cells, slew again
+# for the delay cells, and setup once more.
 set slew_margin 20
 set cap_margin 20
 global_route -start_incremental
@@ -194,17 +195,19 @@ check_placement
 global_connect
 check_supply
 
-# Write the database before extracting, since extraction drops the
-# router's patches. The final stage writes the final database, DEF,
-# netlist and parasitics from it.
+# Write the databases and the netlist without fill and taps before
+# extracting, since extraction drops the router's patches.
 write_db $build_dir/eco.odb
-puts "eco: wrote $build_dir/eco.odb"
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/final.v
+puts "eco: wrote $build_dir/eco.odb, final.odb, final.def and final.v"
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/eco.spef
+write_spef $build_dir/final.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/eco.spef
+  read_spef -corner $corner $build_dir/final.spef
 }
-puts "eco: wrote $build_dir/eco.spef"
+puts "eco: wrote $build_dir/final.spef"
 
 # report both modes at both corners with the new parasitics
 set summary {}
