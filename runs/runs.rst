@@ -430,3 +430,13 @@ without taps and macros.
      - 3 (router), 1 after repair
      - 5,098 um2
      - slice-r11.rst
+   * - top-r9
+     - top
+     - on slice-r11's views and the mended flow; stopped in the repair stage's hold repair
+     - -8.8 ps after the first global route; +10.5 ps after setup repair
+     - -52.2 ps
+     - -54.9 ps (SS, global route)
+     - 0 (first global route)
+     - not routed
+     - 9,103 um2 (placed)
+     - top-r9.rst

@@ -128,8 +128,10 @@ timing figures are estimates.
   session of its own). Both are mended; with them its repair stage's
   second global route had no overflow (setup -7.6 ps, hold -3.0 ps at FF).
   Its detailed route was stopped after the first pass. Run top-r9, on
-  slice-r11's views, was started on the mended flow and is recorded with
-  the stage it reached.
+  slice-r11's views and the mended flow, had no overflow at its first
+  global route (setup -8.8 ps, TNS -52.2 ps at SS), and its repair stage's
+  opening route gave the same figures; it was stopped in its hold repair,
+  before the second global route (runs/top-r9.rst).
 - Run top-r5 took the top through the closure flow on the slice-r6 views.
   Routed clean, sign-off's timing groups read setup -13.1 ps and hold
   -29.4 ps at SS (functional scan misses gone, routing clean), but the
