@@ -601,6 +601,16 @@ top's stages take the functional mode's cuts of the scan ports off
 before they read shift mode, and read the constraints before each global
 route, whose resistance-aware mode weighs nets by their slack.
 
+The slice then has a patch stage on the repaired wires. It reads the
+constraints after the extracted wires, since the port budgets follow the
+clock arrivals, sizes the drivers of slew misses, repairs slew with the
+test controls free, then setup with 15 ps of margin and hold with 5 ps in
+both modes. Only the changed nets, and the nets that the last detailed
+route left in violation, lose their wires and are routed again; every
+other net keeps its wires and loses its guide, since the detailed router
+routes every guided net afresh. Where the router finds a pin without an
+access point, every net of that cell is guided and routed again.
+
 Timing budgets
 --------------
 

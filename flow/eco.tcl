@@ -2,122 +2,19 @@
 
 set stage_name eco
 source flow/common.tcl
+source flow/eco_steps.tcl
 
 # read kit views at SS and FF, the routed slice and its extracted wires
-read_lef $tech_lef
-foreach path [concat $cell_lefs $macro_lefs] {
-  read_lef $path
-}
-define_corners ss ff
-foreach corner {ss ff} {
-  foreach path [concat [kit_liberty [string toupper $corner] $vt_flavours] $macro_libs] {
-    read_liberty -corner $corner $path
-  }
-}
-read_db $build_dir/route.odb
-foreach scene {ss ff} {
-  read_spef -corner $scene $build_dir/route.spef
-}
-puts "eco: read $build_dir/route.odb and route.spef at SS and FF"
-set ::clock_tree_built 1
-read_constraints func
+read_routed route
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
-source $kit_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_route_layer-$max_route_layer
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_layer_adjustment
-set_dont_use $dont_use
-
-# print slack at SS and FF and the slew misses
-proc report_corners {step} {
-  set ss [sta::find_scene ss]
-  set ff [sta::find_scene ff]
-  puts [format "eco: %s: setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at FF, %.1f ps at SS, %d pins over the slew limit" $step \
-    [sta::time_sta_ui [sta::worst_slack_scene $ss max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $ss max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $ff min]] [sta::time_sta_ui [sta::worst_slack_scene $ss min]] \
-    [sta::max_slew_violation_count]]
-}
 report_corners "routed"
-
-# Note each net's pins and where they lie, to find the nets that repair
-# and legalization touch.
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set entry {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend entry [$inst getName]/[[$iterm getMTerm] getName] {*}[$inst getLocation] [[$inst getMaster] getName]
-    }
-    dict set pins [$net getName] [lsort $entry]
-  }
-  return $pins
-}
-
-# Find the next stronger size of a cell in its own family and flavour.
-proc stronger_master {master} {
-  if {![regexp {^(.+)x(\d+)f?_(ASAP7_75t_\w+)$} [$master getName] -> family size flavour]} {
-    return ""
-  }
-  foreach step {2 3 4 5 6 8 10 11 12 13 16 20 24} {
-    if {$step <= $size} {
-      continue
-    }
-    foreach name [list ${family}x${step}_$flavour ${family}x${step}f_$flavour] {
-      set found [[ord::get_db] findMaster $name]
-      if {$found ne "NULL" && [$found getWidth] > [$master getWidth]} {
-        return $found
-      }
-    }
-  }
-  return ""
-}
-
-# Size up the drivers of the pins over the slew limit, one step each, and
-# return how many were sized.
-proc size_slew_drivers {} {
-  tee -quiet -variable text {report_check_types -max_slew -violators}
-  set sized {}
-  foreach {- name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
-      set inst [[sta::sta_to_db_pin $driver] getInst]
-      if {[dict exists $sized [$inst getName]] || [$inst isDoNotTouch]} {
-        continue
-      }
-      set master [stronger_master [$inst getMaster]]
-      if {$master ne ""} {
-        dict set sized [$inst getName] [$master getName]
-        replace_cell [$inst getName] [$master getName]
-      }
-    }
-  }
-  return [dict size $sized]
-}
 
 # take out the fill, and hold the tree buffers
 remove_fillers
 set before [net_pins]
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set tree_cells {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      [$iterm getInst] setDoNotTouch 1
-      lappend tree_cells [$iterm getInst]
-    }
-  }
-}
+set masters [hold_tree]
 
 # Size up the drivers of the pins over the slew limit first, one step
 # each, while the wires are freshly extracted. repair_design leaves scan
@@ -157,41 +54,14 @@ report_corners "repaired"
 
 # Legalize only new and resized cells; the others are locked, so that
 # their wires stay.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement $hold_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach inst $tree_cells {
-  $inst setDoNotTouch 0
-}
-check_placement
+legalize_changed $masters
 
 # Route globally again the nets whose pins changed or moved. Then take the
 # wires off every net and route them all in detail from the guides. This
 # router routes every net that has a guide afresh, kept wire or not, so
 # with only the changed nets' wires taken off the old wires stayed beside
 # the new routes, and 3,114 violations remained after 20 passes.
-set after [net_pins]
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
+set rerouted [take_off_changed $before [net_pins]]
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets changed"
 global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/eco_congestion.rpt
 foreach net [$block getNets] {

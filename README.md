@@ -193,7 +193,8 @@ run slice-r8 ran with 8 and run top-r5 with 8, its detailed route with 12.
 | target | result |
 |---|---|
 | `make slice-route` | routed slice with fill, `route.odb`, `route.spef` |
-| `make slice-eco` | repair on the routed slice, `final.odb`, `final.def`, `final.spef` |
+| `make slice-eco` | repair on the routed slice, with a new route of every net |
+| `make slice-patch` | patch of the last misses with a route of the changed nets, `final.odb`, `final.def`, `final.spef` |
 | `make slice-gds`, `make slice-views` | slice GDS; LEF abstract, Liberty at SS, TT and FF, netlist |
 | `make top-route`, `make top-gds` | routed top and its GDS with the slice GDS merged in |
 | `make top-timing` | top timing at SS and FF in both modes, one corner a session |
