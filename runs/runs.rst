@@ -440,3 +440,23 @@ without taps and macros.
      - not routed
      - 9,103 um2 (placed)
      - top-r9.rst
+   * - top-r10
+     - top
+     - top-r9 continued on slice-r11's views: repair stage, detailed route; the second global route has no overflow
+     - +2.2 ps after repair
+     - 0.0 ps after repair
+     - -11.9 ps (FF, after repair)
+     - 0
+     - 75 (router, eighth pass, still running)
+     - 9,103 um2 (placed)
+     - top-r10.rst
+   * - slice-r12
+     - slice
+     - built by make from synthesis; slew repair with scan_en free; new patch stage after the routed repair, with a route of the changed nets only
+     - -58.5 ps routed; -6.2 ps after the routed repair; +34.2 ps after the patch
+     - 0.0 ps after the patch
+     - -1.3 ps (FF, after the patch)
+     - 0
+     - 3 (router), 2 after the routed repair, 13 after the patch
+     - 5,118 um2
+     - slice-r12.rst

@@ -1,0 +1,56 @@
+Top routed on slice-r11's views, run top-r10
+============================================
+
+Run top-r10 continues run top-r9 in the project's build folder: the same
+stages through the global route (their stamps and databases stand; the
+floorplan and grid stages ran again since ``flow/common.tcl`` had
+changed, and wrote byte-identical databases), then the repair stage,
+detailed route and routed repair, eight threads. The slice views are
+those of run slice-r11 (``build/tre_slice/views``), built before the
+change to ``flow/common.tcl``; make was told to leave them as they are::
+
+    make NUM_THREADS=8 -o build/tre_slice/views/tre_slice.lef \
+      -o build/tre_slice/views/tre_slice_ss.lib -o build/tre_slice/views/tre_slice_ff.lib top-eco
+
+It is the fourth attempt at the repair stage's second global route
+(top-r6 and top-r7 overflowed there, top-r8 on interim views did not),
+and the first route of the top on the current RTL and flow.
+
+Repair stage
+------------
+
+::
+
+    repair: global route, func SS: setup WNS -8.8 ps, TNS -52.2 ps, hold WNS -54.9 ps, TNS -19881.4 ps
+    repair: after setup repair, func SS: setup WNS 10.5 ps, TNS 0.0 ps, hold WNS -54.9 ps, TNS -19881.4 ps
+    repair: after hold repair, func SS: setup WNS 10.5 ps, TNS 0.0 ps, hold WNS 6.7 ps, TNS 0.0 ps
+    repair: after hold repair, func FF: setup WNS 215.6 ps, TNS 0.0 ps, hold WNS 5.0 ps, TNS 0.0 ps
+    repair: global route overflow 0
+    repair: repaired, func SS: setup WNS 2.2 ps, TNS 0.0 ps, hold WNS -2.4 ps, TNS -2.4 ps
+    repair: repaired, func FF: setup WNS 212.6 ps, TNS 0.0 ps, hold WNS -11.9 ps, TNS -112.6 ps
+    repair: repaired, shift FF: setup WNS 477.6 ps, TNS 0.0 ps, hold WNS -11.9 ps, TNS -116.2 ps
+    repair: 3003.68 s, 5413572 KB peak
+
+The second global route, where top-r6 and top-r7 overflowed, had no
+overflow on the routed slice's views: the congestion of those runs came
+from the repair on routes made before the constraints were read (fixed
+after top-r8).
+
+Detailed route
+--------------
+
+The detail stage's global route had no overflow (878,711 um of wire), and
+its detailed route on M2 to M7 ran beside the slice's run slice-r12 (16
+threads on 15 cores, and later beside the CI run). Passes took 40 to 60
+minutes each while the slice ran, against 3,283 s for the whole route of
+run top-r5 on twelve threads. Violations by pass: 29,341, 5,100, 4,051,
+253, 122, 105, 105, 75 (top-r5: 28,481, 3,976, 2,885, ...).
+
+Not done
+--------
+
+- The detailed route was still running (its eighth pass) when these
+  figures were written; the routed repair, GDS and sign-off of top-r10
+  have not run. The top's figures of record are still sign-off run
+  signoff-top-2 on run top-r3.
+- top-r10 is built on slice-r11's views, not on run slice-r12's.

@@ -26,12 +26,18 @@ by make from synthesis to GDS and views in run slice-r11 and judged by
 sign-off run signoff-slice-8: OPEN on slack (setup -5.6 ps at SS on one
 endpoint, hold -4.1 ps at FF on two endpoints of an input port path),
 slew (44 pins) and routing (one M2 spacing violation), each listed; its
-power, IR, DRC, LVS, bench, coverage and mutant checks pass. The top's
-last sign-off run (signoff-top-2, FAIL) is of run top-r3, on the RTL
-before the changes listed under RTL freeze; the top on the current flow
-has not been routed (runs top-r6 to top-r9). `make signoff` has not been
-run from a clean checkout. What is open is listed below and in
-`signoff/pending`.
+power, IR, DRC, LVS, bench, coverage and mutant checks pass. Run
+slice-r12 rebuilt it with the slew repair's test controls free and a new
+patch stage after the routed repair: the flow's own report after the
+patch reads setup +34.2 ps at SS, hold -1.3 ps at FF on one register
+path, 1 slew pin and 13 router violations (`runs/slice-r12.rst`); its
+sign-off run is not yet on record. The top's last sign-off run
+(signoff-top-2, FAIL) is of run top-r3, on the RTL before the changes
+listed under RTL freeze; the top on the current flow is being routed in
+run top-r10 (second global route without overflow, setup +2.2 ps after
+the repair stage), with no routed repair or sign-off yet. `make signoff`
+has not been run from a clean checkout. What is open is listed below and
+in `signoff/pending`.
 
 ## RTL freeze
 
@@ -102,6 +108,20 @@ timing figures are estimates.
   routed wires was tried in that run and withdrawn: the global router's
   incremental mode, without which it crashed, took the wires of the nets
   it touched (8 opens in sign-off's LVS).
+- Run slice-r12 built the slice again with the slew repair's test
+  controls free and a patch stage after the routed repair, which repairs
+  on the extracted wires and routes only the changed nets. The routed
+  repair's full reroute again lost its margin (+32.5 ps on global routes,
+  -6.2 ps routed, 34 slew pins); the patch then held what it repaired
+  (+34.0 ps before its route, +34.2 ps after, 1 slew pin) but left hold
+  -1.3 ps at FF on one register path and 13 router violations, since the
+  nets that keep their wires are fixed for the router
+  (runs/slice-r12.rst). Its sign-off run is not yet on record.
+- Run top-r10 took run top-r9 on: the repair stage's second global route
+  had no overflow on the routed slice's views (setup +2.2 ps, hold -11.9
+  ps at FF on its routes), and its detailed route was at 75 violations
+  after eight passes when this was written; no routed repair, GDS or
+  sign-off yet. It is built on slice-r11's views (runs/top-r10.rst).
 - Run top-r6, the top on the resistance-aware routes and views of slice-r9's
   detailed route, had the best setup of any top run after its first global
   route (-15.8 ps at SS), but its repair stage's hold buffers left 87
