@@ -476,3 +476,34 @@ tool, so the reasons below rest on these traces and on reading the RTL.
 
 A test for slice 23 would have to fix the RTL's own cycle count, which
 the specification leaves free, so none was written.
+
+Slice, signoff-slice-9
+----------------------
+
+``signoff run signoff/tre_slice.toml --record -j 8`` judged run slice-r12's
+slice (runs/slice-r12.rst), in its own build folder, beside the top's
+detailed route and a CI run::
+
+    SIGNOFF FAIL tre_slice (not signed off): 22 passed; failed: drc, lvs; open: routing, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+- Setup met: +34.2 ps at SS (signoff-slice-8: -5.6 ps).
+- Hold: -1.2 ps at FF in both modes on one endpoint,
+  ``g_way[2].u_way.entry[59]`` QN to ``g_way[0].u_way.header_index[7]``
+  SI; met at SS and TT.
+- Slew: 1 pin at SS, ``g_way[2].u_way.u_sram.write_data[88]`` D at 377
+  ps (was 44); none at TT or FF.
+- LVS: 1 short, ``_07777_``, ``_17342_``, ``net11445`` and ``net11952``.
+- Routing: 7 shorts (M2, M3, M5), metal spacing on M2 (template SRAM and
+  ``net6022``) and M3 (VSS and ``_01018_``), 4 end-of-line rules on M4,
+  all around x = 23 to 37 um, y = 116 to 128 um, where the patch
+  routed new nets between kept wires.
+- DRC deck: 2 M4.S.2 spacings at (36.31, 120.97) and (36.27, 120.97) um,
+  the router's end-of-line site (36 of 180 windows).
+- Power 50.1 mW, IR drop 0.82%; equiv, grid, placement, parasitics,
+  corners, crossings, bench and gate simulation pass.
+
+The patch bought timing and slew but its route of the changed nets
+between fixed wires left the shorts that LVS and the deck find. This run
+is the slice's first FAIL since signoff-slice-4; signoff-slice-8 on run
+slice-r11 remains the better slice (OPEN), and the project's build folder
+still holds it, under the top's run top-r10.

@@ -30,8 +30,9 @@ power, IR, DRC, LVS, bench, coverage and mutant checks pass. Run
 slice-r12 rebuilt it with the slew repair's test controls free and a new
 patch stage after the routed repair: the flow's own report after the
 patch reads setup +34.2 ps at SS, hold -1.3 ps at FF on one register
-path, 1 slew pin and 13 router violations (`runs/slice-r12.rst`); its
-sign-off run is not yet on record. The top's last sign-off run
+path, 1 slew pin and 13 router violations (`runs/slice-r12.rst`), and
+sign-off run signoff-slice-9 fails it on drc and lvs (one short and two
+M4 spacings that the patch's route left), with setup met at +34.2 ps. The top's last sign-off run
 (signoff-top-2, FAIL) is of run top-r3, on the RTL before the changes
 listed under RTL freeze; the top on the current flow is being routed in
 run top-r10 (second global route without overflow, setup +2.2 ps after
@@ -116,7 +117,10 @@ timing figures are estimates.
   (+34.0 ps before its route, +34.2 ps after, 1 slew pin) but left hold
   -1.3 ps at FF on one register path and 13 router violations, since the
   nets that keep their wires are fixed for the router
-  (runs/slice-r12.rst). Its sign-off run is not yet on record.
+  (runs/slice-r12.rst). Sign-off run signoff-slice-9 on it: FAIL on drc
+  and lvs (one short and two M4 spacings from the patch's route), open on
+  routing (13), slack (hold -1.2 ps at FF, setup met at +34.2 ps) and
+  electrical (1 slew pin); slice-r11 stays the slice under the top.
 - Run top-r10 took run top-r9 on: the repair stage's second global route
   had no overflow on the routed slice's views (setup +2.2 ps, hold -11.9
   ps at FF on its routes), and its detailed route was at 75 violations
