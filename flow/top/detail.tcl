@@ -35,9 +35,13 @@ check_placement
 global_connect
 check_supply
 
-# route in detail
-puts "route: detailed route on $min_route_layer to $top_route_layer, $threads threads"
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+# Route in detail, at most 20 passes. With the router's default of 64,
+# run top-r10's route stood at 13 to 14 violations from its 14th pass on
+# and took hours more on them; the routed repair reroutes the nets that
+# a violation names.
+set route_passes 20
+puts "route: detailed route on $min_route_layer to $top_route_layer, $threads threads, at most $route_passes passes"
+detailed_route -droute_end_iter $route_passes -output_drc $report_dir/route_drc.rpt -verbose 1
 set handle [open $report_dir/route_drc.rpt]
 set violations [regexp -all {violation type:} [read $handle]]
 close $handle

@@ -155,7 +155,24 @@ foreach net [$block getNets] {
   }
   incr rerouted
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets to route again"
+# The route stage stops after a fixed number of passes: take the wires
+# off the nets that its violations name too.
+set handle [open $report_dir/route_drc.rpt]
+set text [read $handle]
+close $handle
+set offending {}
+foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: the route stage's violation names net $name, which does not exist"
+  }
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  lappend offending $name
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets to route again, [llength [lsort -unique $offending]] of them named by the route stage's violations"
 global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/eco_congestion.rpt
 
 # fill
