@@ -18,10 +18,10 @@ report_corners "routed"
 # margins are small. Slew is sized first, then repaired with the test
 # controls free, then setup and hold in both modes.
 set patch_setup_margin 15
-# The route of the changed nets took 6.3 ps of hold from the repaired
-# figure in run slice-r12 (+5.0 ps to -1.3 ps at FF), so the patch
-# repairs hold with twice the flow's margin.
-set ::hold_margin [expr {2 * $::hold_margin}]
+# Hold keeps the flow's margin. The route of the changed nets took 6.3 ps
+# of hold from the repaired figure in run slice-r12 (+5.0 ps to -1.3 ps at
+# FF), but a trial at twice the margin added 1,386 cells and changed 2,775
+# nets, whose route stood at 338 violations after eleven passes.
 set slew_margin 10
 set cap_margin 10
 set max_wire_length 80
