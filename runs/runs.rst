@@ -442,12 +442,12 @@ without taps and macros.
      - top-r9.rst
    * - top-r10
      - top
-     - top-r9 continued on slice-r11's views: repair stage, detailed route; the second global route has no overflow
+     - top-r9 continued on slice-r11's views: repair stage, detailed route; the second global route has no overflow; the route, run twice, was stopped in its fourteenth and seventh passes
      - +2.2 ps after repair
      - 0.0 ps after repair
      - -11.9 ps (FF, after repair)
      - 0
-     - 75 (router, eighth pass, still running)
+     - 13 (router, fourteenth pass, stopped)
      - 9,103 um2 (placed)
      - top-r10.rst
    * - slice-r12
@@ -460,3 +460,23 @@ without taps and macros.
      - 3 (router), 2 after the routed repair, 13 after the patch
      - 5,118 um2
      - slice-r12.rst
+   * - kit-eco-2
+     - slice
+     - kit-update ECO's first round on slice-r12 as the frozen slice; second round, GDS and sign-off not run
+     - +16.6 ps
+     - 0.0 ps
+     - +4.9 ps (FF)
+     -
+     - 6 (router)
+     - 5,122 um2
+     - kit-eco-2.rst
+   * - slice-r13
+     - slice
+     - patch stage again on slice-r12's routed repair, with midway buffers on slew loads and rerouting of the nets near the router's violations
+     - +34.0 ps before the patch's route
+     - 0.0 ps
+     - +5.0 ps (FF, before the patch's route)
+     -
+     - 15 after the first route; neighbour rounds running
+     -
+     - slice-r13.rst

@@ -46,11 +46,27 @@ minutes each while the slice ran, against 3,283 s for the whole route of
 run top-r5 on twelve threads. Violations by pass: 29,341, 5,100, 4,051,
 253, 122, 105, 105, 75 (top-r5: 28,481, 3,976, 2,885, ...).
 
+Detailed route again
+--------------------
+
+With no ``route.odb`` left from the stopped route, the route stage was
+started again on the same ``repair.odb`` with the same command (eight
+threads, the slice views held as old with ``-o``), this time beside the
+slice's patch trials of run slice-r13. It repeated the first run pass for
+pass: 29,341, 5,100, 4,051, 253, 122 and 105 violations, the first four
+passes taking 37, 45, 29 and 21 minutes. It was stopped in its seventh
+pass to give the slice the cores: at the router's default of 64 passes it
+would have gone on for hours at 13 to 14 violations, as the first run
+did, with no database written before the end.
+
+The route stage now stops after 20 passes and the routed repair reroutes
+the nets that the remaining violations name (``flow/top/detail.tcl``,
+``flow/top/eco.tcl``); neither change has run yet.
+
 Not done
 --------
 
-- The detailed route was still running (its eighth pass) when these
-  figures were written; the routed repair, GDS and sign-off of top-r10
-  have not run. The top's figures of record are still sign-off run
+- The detailed route was stopped twice, in its fourteenth and its seventh
+  pass; the routed repair, GDS and sign-off of top-r10 have not run. The top's figures of record are still sign-off run
   signoff-top-2 on run top-r3.
 - top-r10 is built on slice-r11's views, not on run slice-r12's.

@@ -32,11 +32,15 @@ patch stage after the routed repair: the flow's own report after the
 patch reads setup +34.2 ps at SS, hold -1.3 ps at FF on one register
 path, 1 slew pin and 13 router violations (`runs/slice-r12.rst`), and
 sign-off run signoff-slice-9 fails it on drc and lvs (one short and two
-M4 spacings that the patch's route left), with setup met at +34.2 ps. The top's last sign-off run
+M4 spacings that the patch's route left), with setup met at +34.2 ps.
+Run slice-r13 runs the patch again with the nets near the router's
+violations rerouted together and midway buffers on the last slew loads
+(`runs/slice-r13.rst`); it has no sign-off verdict. The top's last sign-off run
 (signoff-top-2, FAIL) is of run top-r3, on the RTL before the changes
 listed under RTL freeze; the top on the current flow is being routed in
 run top-r10 (second global route without overflow, setup +2.2 ps after
-the repair stage), with no routed repair or sign-off yet. `make signoff`
+the repair stage), whose detailed route was stopped twice at 13 and 105
+violations, with no routed repair or sign-off yet. `make signoff`
 has not been run from a clean checkout. What is open is listed below and
 in `signoff/pending`.
 
@@ -121,11 +125,27 @@ timing figures are estimates.
   and lvs (one short and two M4 spacings from the patch's route), open on
   routing (13), slack (hold -1.2 ps at FF, setup met at +34.2 ps) and
   electrical (1 slew pin); slice-r11 stays the slice under the top.
+- Run slice-r13 reruns the patch on slice-r12's routed repair. After the
+  patch's route, the nets that a violation names and every net whose
+  guide meets a violation's box lose their wires and are routed again
+  together, up to three rounds; loads still over the slew limit get a
+  buffer midway. Its first route repeated slice-r12's (15 violations after
+  twelve passes); a trial with hold at twice the margin added 1,386 cells
+  and stood at 338 violations, and was dropped (runs/slice-r13.rst).
 - Run top-r10 took run top-r9 on: the repair stage's second global route
   had no overflow on the routed slice's views (setup +2.2 ps, hold -11.9
-  ps at FF on its routes), and its detailed route was at 75 violations
-  after eight passes when this was written; no routed repair, GDS or
-  sign-off yet. It is built on slice-r11's views (runs/top-r10.rst).
+  ps at FF on its routes). Its detailed route, at the router's default of
+  64 passes, stood at 13 violations from its fourteenth pass and was
+  stopped; run again, it repeated the same passes and was stopped in its
+  seventh. The route stage now stops after 20 passes and the routed repair
+  reroutes the nets the violations name; that has not run. No routed
+  repair, GDS or sign-off of the top yet. It is built on slice-r11's views
+  (runs/top-r10.rst).
+- The kit-update ECO's first round ran on slice-r12 as a trial frozen
+  slice (run kit-eco-2): no barred cell, setup +16.6 ps at SS on the
+  release's heavier wires (+34.2 ps on the kit's), hold +4.9 ps at FF
+  after 40 hold buffers, 6 router violations. Its second round, GDS and
+  sign-off did not run, and the top's ECO has never run.
 - Run top-r6, the top on the resistance-aware routes and views of slice-r9's
   detailed route, had the best setup of any top run after its first global
   route (-15.8 ps at SS), but its repair stage's hold buffers left 87
