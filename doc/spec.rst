@@ -604,12 +604,18 @@ route, whose resistance-aware mode weighs nets by their slack.
 The slice then has a patch stage on the repaired wires. It reads the
 constraints after the extracted wires, since the port budgets follow the
 clock arrivals, sizes the drivers of slew misses, repairs slew with the
-test controls free, then setup with 15 ps of margin and hold with 5 ps in
+test controls free, buffers each load still over the limit midway along
+its wire, then repairs setup with 15 ps of margin and hold with 5 ps in
 both modes. Only the changed nets, and the nets that the last detailed
 route left in violation, lose their wires and are routed again; every
 other net keeps its wires and loses its guide, since the detailed router
 routes every guided net afresh. Where the router finds a pin without an
-access point, every net of that cell is guided and routed again.
+access point, every net of that cell is guided and routed again. After a
+route with violations left, up to three rounds route the nets near the
+violations again: the nets that a violation names and every net whose
+guide meets its box, grown by 1, 2 and 4 um. On the slice these rounds
+do not converge (run slice-r13: 15 violations became 663 in the first
+round), since the other nets' wires stay fixed around them.
 
 Timing budgets
 --------------

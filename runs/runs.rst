@@ -477,6 +477,6 @@ without taps and macros.
      - 0.0 ps
      - +5.0 ps (FF, before the patch's route)
      -
-     - 15 after the first route; neighbour rounds running
+     - 15 after the first route; 663 in the first neighbour round when stopped
      -
      - slice-r13.rst

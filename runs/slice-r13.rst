@@ -65,5 +65,37 @@ Attempt b: the flow's hold margin
 
 The midway buffers took the slew misses from 4 to 2 on the estimates.
 The first route repeated slice-r12's course within a few violations:
-1,881, 300, 190, 74, 55, 55, 20, 20, 17, 17, 17, 15 in twelve passes.
-The first neighbour round then routed 774 nets again.
+1,881, 300, 190, 74, 55, 55, 20, 20, 17, 17, 17, 15 in twelve passes (7
+shorts, 4 metal spacings, 3 end-of-line keep-outs and 1 end-of-line
+spacing, all but one in slice-r12's patch of x = 23 to 37 um, y = 116 to
+128 um, on M2 to M4).
+
+The first neighbour round took the wires off 774 nets (763 of them got
+their kept guides back) and routed them again. Its passes went 9,427,
+2,057, 1,437, 1,097, 902, 824, 725, 663 violations, the first two taking
+11 minutes each and the others about 3. It was stopped in its ninth pass,
+2 h 45 min after the stage started, with no database written.
+
+Diagnosis
+---------
+
+Taking the neighbours' wires off made the route worse, not better: the
+774 nets were routed again within their old guides, among the wires of
+every other net, which stay fixed, and in the densest part of the slice
+(beside the template SRAM's pins). Round 1 met the same problem as
+attempt a's 2,991 nets, on a larger scale than the 15 violations it was
+meant to mend. A reroute of a neighbourhood only works if the router may
+move everything in it. That is every net with a wire shape in the
+region, not only the nets whose guides touch a violation's box, or a full
+detailed route that keeps every net's guides (``signoff help closing``,
+ECOs: destroying every wire and keeping the guides routed clean). Neither
+has run. A full route on this slice takes about 1.5 hours (the routed
+repair's last route, 1:31 elapsed).
+
+Result
+------
+
+No database: the stage was stopped in both attempts, and slice-r12's
+patch database stays the slice of record, with its sign-off run
+signoff-slice-9. The neighbour rounds stay in ``flow/patch.tcl`` as run,
+and are listed as a weakness: on this slice they do not converge.

@@ -35,7 +35,9 @@ sign-off run signoff-slice-9 fails it on drc and lvs (one short and two
 M4 spacings that the patch's route left), with setup met at +34.2 ps.
 Run slice-r13 runs the patch again with the nets near the router's
 violations rerouted together and midway buffers on the last slew loads
-(`runs/slice-r13.rst`); it has no sign-off verdict. The top's last sign-off run
+(`runs/slice-r13.rst`): the reroute made the route worse (15 violations
+after the first route, 663 in the first round, stopped), so it has no
+database or sign-off verdict. The top's last sign-off run
 (signoff-top-2, FAIL) is of run top-r3, on the RTL before the changes
 listed under RTL freeze; the top on the current flow is being routed in
 run top-r10 (second global route without overflow, setup +2.2 ps after
@@ -130,8 +132,13 @@ timing figures are estimates.
   guide meets a violation's box lose their wires and are routed again
   together, up to three rounds; loads still over the slew limit get a
   buffer midway. Its first route repeated slice-r12's (15 violations after
-  twelve passes); a trial with hold at twice the margin added 1,386 cells
-  and stood at 338 violations, and was dropped (runs/slice-r13.rst).
+  twelve passes); the first neighbour round, 774 nets routed again among
+  the fixed wires of all others, went 9,427 ... 663 violations and was
+  stopped. The neighbour rounds stay in the flow as run and do not
+  converge on this slice: the next attempt should free every net with a
+  wire in the region, or route every net again on its kept guides. A
+  trial with hold at twice the margin added 1,386 cells and stood at 338
+  violations, and was dropped (runs/slice-r13.rst).
 - Run top-r10 took run top-r9 on: the repair stage's second global route
   had no overflow on the routed slice's views (setup +2.2 ps, hold -11.9
   ps at FF on its routes). Its detailed route, at the router's default of
