@@ -607,15 +607,13 @@ clock arrivals, sizes the drivers of slew misses, repairs slew with the
 test controls free, buffers each load still over the limit midway along
 its wire, then repairs setup with 15 ps of margin and hold with 5 ps in
 both modes. Only the changed nets, and the nets that the last detailed
-route left in violation, lose their wires and are routed again; every
-other net keeps its wires and loses its guide, since the detailed router
-routes every guided net afresh. Where the router finds a pin without an
-access point, every net of that cell is guided and routed again. After a
-route with violations left, up to three rounds route the nets near the
-violations again: the nets that a violation names and every net whose
-guide meets its box, grown by 1, 2 and 4 um. On the slice these rounds
-do not converge (run slice-r13: 15 violations became 663 in the first
-round), since the other nets' wires stay fixed around them.
+route left in violation, are routed globally again; then every net with
+a guide loses its wires and is routed again in detail on its guide, so
+that the router may move every wire while the guides keep the new wires
+near the old ones. Two narrower routes were run before and did not
+converge, since the router holds every kept wire fixed: the changed nets
+alone (run slice-r12: 13 violations), and then also the nets whose guides
+met a violation's box (run slice-r13: 15 violations became 663).
 
 Timing budgets
 --------------

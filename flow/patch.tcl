@@ -69,8 +69,8 @@ report_corners "repaired"
 legalize_changed $masters
 
 # Take the wires off the nets that changed, and off the nets that the
-# routed repair's detailed route left in violation, so that these alone
-# are routed again.
+# routed repair's detailed route left in violation, so that the global
+# router routes these alone again.
 set changed [take_off_changed $before [net_pins]]
 set handle [open $report_dir/eco_drc.rpt]
 set text [read $handle]
@@ -90,165 +90,35 @@ set offending [lsort -unique $offending]
 puts "patch: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $changed nets changed, [llength $offending] nets in violation ([join $offending {, }])"
 global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/patch_congestion.rpt
 
-# Keep the guides of the nets without wires only: the detailed router
-# routes every net that has a guide afresh. The guides taken off are kept
-# here, for a net whose wires must go later.
-set saved_guides {}
-proc save_guides {net} {
-  set guides {}
-  foreach guide [$net getGuides] {
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-      [$guide isConnectedToTerm] [$guide isJumper]]
+# Route every net again in detail on its guides: the routed repair's
+# global routes for the nets that the patch left alone, and new ones for
+# the changed nets. A route of the changed nets alone, with the other
+# wires fixed, stalled at 13 violations in run slice-r12, and taking the
+# wires off the nets near those, among the fixed wires of all others,
+# made it worse (run slice-r13: 15 violations became 663). With every
+# wire off, the router may move everything, and the guides keep the new
+# wires near the old ones. A net without a guide keeps its wires.
+set routed 0
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
   }
-  dict set ::saved_guides [$net getName] $guides
-  $net clearGuides
-}
-proc keep_unrouted_guides {} {
-  set routed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      save_guides $net
-    } elseif {[llength [$net getGuides]]} {
-      incr routed
-    }
+  if {[llength [$net getGuides]]} {
+    odb::dbWire_destroy [$net getWire]
+    incr routed
+  } else {
+    incr kept
   }
-  puts "patch: $routed nets to route in detail"
 }
-keep_unrouted_guides
-
-# Give nets whose wires were taken off after the global route their kept
-# guides back.
-proc reguide {nets} {
-  set restored 0
-  foreach net $nets {
-    if {[llength [$net getGuides]]} {
-      continue
-    }
-    if {![dict exists $::saved_guides [$net getName]] || ![llength [dict get $::saved_guides [$net getName]]]} {
-      error "patch: net [$net getName] lost its wires and has no kept guides"
-    }
-    foreach entry [dict get $::saved_guides [$net getName]] {
-      lassign $entry layer via_layer box congested term jumper
-      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $guide setIsConnectedToTerm $term
-      $guide setIsJumper $jumper
-    }
-    incr restored
-  }
-  puts "patch: kept guides given back to $restored nets"
-}
+puts "patch: wires taken off $routed nets to route on their guides, $kept without a guide keep theirs"
 
 filler_placement $fill_cells
 check_placement
 global_connect
 check_supply
-# The router cannot move a kept wire, so a conflict between a kept wire
-# and a new one can only be mended on the new net's side: in run
-# slice-r12 the route stalled at 13 violations in one patch, where the
-# routed repair's full route had left 2. After each route with
-# violations left, the nets near them are routed again together: the
-# nets that a violation names, and every net whose guide, kept or live,
-# meets a violation's box, grown by $grow um, on its layer or the next
-# one up or down. Every other net keeps its wires and loses its guides.
-proc violation_sites {report} {
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  set sites {}
-  set pattern {violation type: [^\n]*\n\s*srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)}
-  foreach {- sources x0 y0 x1 y1 layer} [regexp -all -inline $pattern $text] {
-    lappend sites [list $sources $x0 $y0 $x1 $y1 $layer]
-  }
-  if {[llength $sites] != [regexp -all {violation type:} $text]} {
-    error "patch: [regexp -all {violation type:} $text] violations in $report, [llength $sites] parsed"
-  }
-  return $sites
-}
-
-proc reroute_near {report grow} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set dbu [$tech getDbUnitsPerMicron]
-  set boxes {}
-  set near {}
-  foreach site [violation_sites $report] {
-    lassign $site sources x0 y0 x1 y1 layer_name
-    set layer [$tech findLayer $layer_name]
-    if {$layer eq "NULL"} {
-      error "patch: violation on unknown layer $layer_name"
-    }
-    lappend boxes [list [$layer getRoutingLevel] \
-      [expr {round(($x0 - $grow) * $dbu)}] [expr {round(($y0 - $grow) * $dbu)}] \
-      [expr {round(($x1 + $grow) * $dbu)}] [expr {round(($y1 + $grow) * $dbu)}]]
-    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set near $name 1
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $near [$net getName]]} {
-      continue
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox]]
-    }
-    if {![llength $guides] && [dict exists $::saved_guides [$net getName]]} {
-      set guides [dict get $::saved_guides [$net getName]]
-    }
-    foreach guide $guides {
-      set level [[lindex $guide 0] getRoutingLevel]
-      set rect [lindex $guide 2]
-      foreach box $boxes {
-        lassign $box box_level bx0 by0 bx1 by1
-        if {abs($level - $box_level) <= 1 && [$rect xMin] <= $bx1 && [$rect xMax] >= $bx0
-            && [$rect yMin] <= $by1 && [$rect yMax] >= $by0} {
-          dict set near [$net getName] 1
-          break
-        }
-      }
-      if {[dict exists $near [$net getName]]} {
-        break
-      }
-    }
-  }
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    if {[dict exists $near [$net getName]]} {
-      if {![llength [$net getGuides]] && ![dict exists $::saved_guides [$net getName]]} {
-        puts "patch: [$net getName] has no guides and keeps its wires"
-        continue
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend nets $net
-    } elseif {[llength [$net getGuides]]} {
-      save_guides $net
-    }
-  }
-  reguide $nets
-  return [llength $nets]
-}
-
-set violations [route_detail $report_dir/patch_drc.rpt 12 reguide 6]
+set violations [route_detail $report_dir/patch_drc.rpt 19]
 puts "patch: $violations router violations"
-set grow 1.0
-for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
-  set count [reroute_near $report_dir/patch_drc.rpt $grow]
-  puts "patch: round $round, $count nets within $grow um of the violations routed again"
-  set violations [route_detail $report_dir/patch_drc.rpt 12 reguide 6]
-  puts "patch: round $round, $violations router violations"
-  set grow [expr {2 * $grow}]
-}
 set open 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
