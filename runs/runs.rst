@@ -480,3 +480,13 @@ without taps and macros.
      - 15 after the first route; 663 in the first neighbour round when stopped
      -
      - slice-r13.rst
+   * - slice-r14
+     - slice
+     - patch stage with every guided net routed again on its kept guides, on slice-r12's routed repair; stopped in its detailed route
+     - +34.0 ps before the patch's route
+     - 0.0 ps
+     - +5.0 ps (FF, before the patch's route)
+     -
+     - 31 (router, thirteenth of 19 passes, running)
+     -
+     - slice-r14.rst

@@ -37,7 +37,10 @@ Run slice-r13 runs the patch again with the nets near the router's
 violations rerouted together and midway buffers on the last slew loads
 (`runs/slice-r13.rst`): the reroute made the route worse (15 violations
 after the first route, 663 in the first round, stopped), so it has no
-database or sign-off verdict. The top's last sign-off run
+database or sign-off verdict. Run slice-r14 routes every net again on
+its kept guides after the patch (`runs/slice-r14.rst`); its route was at
+31 violations after thirteen of 19 passes when it was stopped, with no
+database. The top's last sign-off run
 (signoff-top-2, FAIL) is of run top-r3, on the RTL before the changes
 listed under RTL freeze; the top on the current flow is being routed in
 run top-r10 (second global route without overflow, setup +2.2 ps after
@@ -134,9 +137,9 @@ timing figures are estimates.
   buffer midway. Its first route repeated slice-r12's (15 violations after
   twelve passes); the first neighbour round, 774 nets routed again among
   the fixed wires of all others, went 9,427 ... 663 violations and was
-  stopped. The neighbour rounds stay in the flow as run and do not
-  converge on this slice: the next attempt should free every net with a
-  wire in the region, or route every net again on its kept guides. A
+  stopped. The flow now routes every guided net again on its kept
+  guides after the patch's global route (run slice-r14: 31 violations
+  after thirteen of 19 passes, not finished, no database). A
   trial with hold at twice the margin added 1,386 cells and stood at 338
   violations, and was dropped (runs/slice-r13.rst).
 - Run top-r10 took run top-r9 on: the repair stage's second global route
