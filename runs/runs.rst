@@ -482,11 +482,11 @@ without taps and macros.
      - slice-r13.rst
    * - slice-r14
      - slice
-     - patch stage with every guided net routed again on its kept guides, on slice-r12's routed repair; stopped in its detailed route
-     - +34.0 ps before the patch's route
+     - patch stage with every guided net routed again on its kept guides, on slice-r12's routed repair; no sign-off
+     - +29.6 ps after the patch
      - 0.0 ps
-     - +5.0 ps (FF, before the patch's route)
+     - -1.8 ps (FF, one endpoint)
      -
-     - 31 (router, thirteenth of 19 passes, running)
-     -
+     - 0 (router)
+     - 5,118 um2
      - slice-r14.rst

@@ -33,18 +33,38 @@ The repair part repeated slice-r13's attempt b line for line::
     patch: detailed route, attempt 1, on 14 threads
 
 The router's violations by pass: 17,065, 4,979, 4,666, 1,209, 710, 481,
-249, 173, 107, 84, 34, 31, 31 in the first thirteen passes (the routed repair's
-full route on fresh guides: 16,589, 4,723, 4,897, 1,160, ..., 3, 3, 2).
-The early passes took 8 to 10 minutes each.
+249, 173, 107, 84, 34, 31, 31, 2, 2, 2, 2, then **0** in the 19th pass
+(the routed repair's full route on fresh guides: 16,589, 4,723, 4,897,
+1,160, ..., 3, 3, 2). The early passes took 8 to 10 minutes each::
+
+    patch: routed again: setup WNS 29.6 ps, TNS 0.0 ps at SS, hold WNS -1.8 ps at FF, -0.8 ps at SS, 7 pins over the slew limit
+    reports: patch func SS: setup WNS 29.6 ps, TNS 0.0 ps, hold WNS -0.8 ps, TNS -0.8 ps
+    reports: patch func FF: setup WNS 233.6 ps, TNS 0.0 ps, hold WNS -1.8 ps, TNS -1.8 ps
+    reports: patch shift FF: setup WNS 8963.6 ps, TNS 0.0 ps, hold WNS -1.8 ps, TNS -1.8 ps
+    reports: patch register SS arrival 277.1 to 439.3 ps, mean 326.3 ps, skew 162.2 ps
+    reports: patch 0 router violations
+    reports: patch 31308 cells, 1080 clock buffers, 4206 hold buffers, 27382 fill, cell area 5118 um2, 73.5% of the rows
+    patch: 5081.02 s, 19161596 KB peak
+
+- Routing: the first patch route with no violation left, where slice-r12
+  left 13 and the routed repair 2.
+- Setup: +29.6 ps at SS, 4.4 ps below the repaired figure (+34.0 ps), so
+  the kept guides held the wires near the ones the repair was made on
+  (the routed repair's route on fresh guides lost 39 ps).
+- Hold: -1.8 ps at FF and -0.8 ps at SS on one endpoint (TNS equals WNS),
+  the same register path as in slice-r12, ``g_way[2].u_way.entry[59]`` to
+  ``g_way[0].u_way.header_index[7]``, repaired to +5.0 ps on estimates.
+- Slew: 7 pins at SS, worst ``_21355_/B2`` at 322.5 ps against 320 (2.5
+  ps over); slice-r12 had 1 at 377 ps.
 
 Not done
 --------
 
-- The detailed route was still running, at 31 violations after thirteen
-  of its 19 passes and 1 h 10 min, when this record was written, and the
-  run was stopped before it could end. The stage wrote no database, so
-  this run has no timing after its route, no GDS and no sign-off.
-- The routed repair's full route on fresh guides reached 3 violations in
-  its last passes; this one stood at 31 with six passes left. Whether the
-  kept guides route as clean as fresh ones is not known from this run.
-- slice-r12 stays the slice of record.
+- GDS, views and ``signoff run`` were started after the stage, on 14
+  threads, and had not ended when this record was written, so the run
+  has no sign-off verdict. slice-r12 (signoff-slice-9) stays the slice of
+  record.
+- The one hold endpoint and the seven slew pins are the next patch's
+  work: the hold path has now missed by 1 to 2 ps after three different
+  routes, each time from +5.0 ps on estimates, so it needs more than the
+  flow's margin on that path.

@@ -38,9 +38,10 @@ violations rerouted together and midway buffers on the last slew loads
 (`runs/slice-r13.rst`): the reroute made the route worse (15 violations
 after the first route, 663 in the first round, stopped), so it has no
 database or sign-off verdict. Run slice-r14 routes every net again on
-its kept guides after the patch (`runs/slice-r14.rst`); its route was at
-31 violations after thirteen of 19 passes when it was stopped, with no
-database. The top's last sign-off run
+its kept guides after the patch (`runs/slice-r14.rst`): the flow's own
+report reads 0 router violations, setup +29.6 ps at SS, hold -1.8 ps at
+FF on one register path and 7 slew pins (worst 2.5 ps over); it has no
+sign-off verdict yet. The top's last sign-off run
 (signoff-top-2, FAIL) is of run top-r3, on the RTL before the changes
 listed under RTL freeze; the top on the current flow is being routed in
 run top-r10 (second global route without overflow, setup +2.2 ps after
@@ -138,8 +139,9 @@ timing figures are estimates.
   twelve passes); the first neighbour round, 774 nets routed again among
   the fixed wires of all others, went 9,427 ... 663 violations and was
   stopped. The flow now routes every guided net again on its kept
-  guides after the patch's global route (run slice-r14: 31 violations
-  after thirteen of 19 passes, not finished, no database). A
+  guides after the patch's global route (run slice-r14: 0 router
+  violations, setup +29.6 ps, hold -1.8 ps at FF on one endpoint, 7 slew
+  pins, no sign-off yet). A
   trial with hold at twice the margin added 1,386 cells and stood at 338
   violations, and was dropped (runs/slice-r13.rst).
 - Run top-r10 took run top-r9 on: the repair stage's second global route
