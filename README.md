@@ -40,8 +40,9 @@ after the first route, 663 in the first round, stopped), so it has no
 database or sign-off verdict. Run slice-r14 routes every net again on
 its kept guides after the patch (`runs/slice-r14.rst`): the flow's own
 report reads 0 router violations, setup +29.6 ps at SS, hold -1.8 ps at
-FF on one register path and 7 slew pins (worst 2.5 ps over); it has no
-sign-off verdict yet. The top's last sign-off run
+FF on one register path and 7 slew pins (worst 2.5 ps over). Sign-off
+run signoff-slice-10 on it passes routing, drc and lvs, and leaves only
+slack (hold -1.7 ps at FF, one endpoint) and electrical (7 slew pins). The top's last sign-off run
 (signoff-top-2, FAIL) is of run top-r3, on the RTL before the changes
 listed under RTL freeze; the top on the current flow is being routed in
 run top-r10 (second global route without overflow, setup +2.2 ps after
