@@ -35,7 +35,7 @@ help:
 	@echo "make slice-grt        global route of the slice, setup repair"
 	@echo "make slice-route      routed slice with fill, route.odb and route.spef (NUM_THREADS=8)"
 	@echo "make slice-eco        repair on the routed slice, with a new route of every net"
-	@echo "make slice-patch      patch of the last misses, final.odb, final.def, final.spef"
+	@echo "make slice-patch      patch of the last misses, then their mend, final.odb, final.def, final.spef"
 	@echo "make slice-gds        final.gds of the routed slice"
 	@echo "make slice-views      abstract, timing views at SS, TT and FF, netlist"
 	@echo "make slice-early      signoff --early on the placed slice"
@@ -110,8 +110,15 @@ $(SLICE)/eco.spef $(SLICE)/reports/eco_drc.rpt: $(SLICE)/eco.odb
 # changed nets and of those that the repair's route left in violation
 $(eval $(call openroad_stage,tre_slice,patch,flow/patch.tcl,flow/eco_steps.tcl flow/route_reports.tcl constraints/tre_slice.sdc $(SLICE)/eco.odb $(SLICE)/eco.spef $(SLICE)/reports/eco_drc.rpt))
 
+$(SLICE)/patch.spef: $(SLICE)/patch.odb
+	@test -f $@
+
+# mend of the few misses that the patch leaves, a cell beside each, with
+# a route of the changed nets alone
+$(eval $(call openroad_stage,tre_slice,mend,flow/mend.tcl,flow/eco_steps.tcl flow/route_reports.tcl constraints/tre_slice.sdc $(SLICE)/patch.odb $(SLICE)/patch.spef))
+
 # final database, DEF and parasitics
-$(eval $(call openroad_stage,tre_slice,final,flow/final.tcl,$(SLICE)/patch.odb))
+$(eval $(call openroad_stage,tre_slice,final,flow/final.tcl,$(SLICE)/mend.odb))
 $(SLICE)/final.def $(SLICE)/final.spef: $(SLICE)/final.odb
 	@test -f $@
 
@@ -144,7 +151,7 @@ $(SLICE)/abstract/tre_slice.lef: $(SLICE)/abstract.sha
 	DESIGN=tre_slice BUILD_DIR=$(SLICE) $(OPENROAD) -no_init -exit flow/abstract.tcl 2>&1 | tee $(SLICE)/logs/abstract.log | $(PROGRESS)
 
 .PHONY: slice-synth slice-floorplan slice-tap slice-pdn slice-scan slice-place slice-reports slice-abstract slice-early clean-slice
-.PHONY: slice-cts slice-grt slice-route slice-eco slice-patch slice-gds slice-views
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-patch slice-mend slice-gds slice-views
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-tap: $(SLICE)/tap.odb
@@ -158,6 +165,7 @@ slice-grt: $(SLICE)/grt.odb
 slice-route: $(SLICE)/route.odb
 slice-eco: $(SLICE)/eco.odb
 slice-patch: $(SLICE)/final.odb
+slice-mend: $(SLICE)/mend.odb
 slice-gds: $(SLICE)/final.gds
 slice-views: $(SLICE)/views/tre_slice.lef
 

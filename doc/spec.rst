@@ -615,6 +615,17 @@ converge, since the router holds every kept wire fixed: the changed nets
 alone (run slice-r12: 13 violations), and then also the nets whose guides
 met a violation's box (run slice-r13: 15 violations became 663).
 
+A mend stage follows the patch. Each endpoint still short of hold at FF or
+SS, in either mode, gets the kit's smallest delay cell beside its pin,
+one more at a time until it meets the 5 ps margin, so long as its setup
+slack keeps 10 ps. The loads of a net over the slew limit, with those of
+its loads within 10% of the limit, get one buffer at their centre, which
+drives them. Only the new cells move, into the gaps that the fill cells
+leave; the nets on their pins lose their wires and are routed globally
+and in detail alone, while every other wire is held. A router violation
+against a held wire makes the nets that it names lose their wires, and
+those are routed again on their kept guides, for at most two rounds.
+
 Timing budgets
 --------------
 

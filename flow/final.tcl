@@ -2,7 +2,7 @@
 
 set stage_name final
 source flow/common.tcl
-load_stage patch
+load_stage mend
 
 # Rename each net that shares its name with an instance. The clock tree
 # stage names an SRAM's leaf buffer and its output net alike, and a Verilog
