@@ -490,3 +490,13 @@ without taps and macros.
      - 0 (router)
      - 5,118 um2
      - slice-r14.rst
+   * - slice-r15
+     - slice
+     - mend stage on slice-r14's patch: a delay cell before the one hold miss and one buffer for the slew loads, with a route of their nets alone
+     - +29.6 ps
+     - 0.0 ps
+     - +4.2 ps (FF), +17.9 ps (SS)
+     -
+     - 0 (router)
+     - 5,118 um2
+     - slice-r15.rst
