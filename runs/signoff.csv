@@ -3,18 +3,18 @@ tre_slice,bench_headers_per_kcycle,500
 tre_slice,bench_headers_per_kcycle_one_slice,500
 tre_slice,bench_latency_cycles,21
 tre_slice,bench_update_cycles_per_slice,63
-tre_slice,cell_area_um2,5118.1
+tre_slice,cell_area_um2,5118.27
 tre_slice,core_area_um2,16254.5
 tre_slice,die_area_um2,17043.9
 tre_slice,excepted_endpoints,0
 tre_slice,exceptions,2
-tre_slice,hold_slack_ns,-0.001697
+tre_slice,hold_slack_ns,0.002781
 tre_slice,period_ns,1
 tre_slice,power_mw,50.0725
 tre_slice,setup_slack_ns,0.029626
 tre_slice,synth_cells,22632
 tre_slice,timed_endpoints,32504
-tre_slice,wire_length_um,351287
+tre_slice,wire_length_um,351299
 tre_top,bench_headers_per_kcycle,500
 tre_top,bench_headers_per_kcycle_one_slice,500
 tre_top,bench_latency_cycles,21

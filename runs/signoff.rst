@@ -507,3 +507,17 @@ between fixed wires left the shorts that LVS and the deck find. This run
 is the slice's first FAIL since signoff-slice-4; signoff-slice-8 on run
 slice-r11 remains the better slice (OPEN), and the project's build folder
 still holds it, under the top's run top-r10.
+
+Slice, signoff-slice-10 to signoff-slice-12
+-------------------------------------------
+
+- signoff-slice-10 judged run slice-r14 (runs/slice-r14.rst): FAIL, 22
+  passed; routing, drc and lvs failed only on their pending rows; open on
+  hold (-1.7 ps at FF, one endpoint) and slew (7 pins, 2.5 ps over).
+- signoff-slice-11 judged run slice-r15: FAIL only on the pending rows
+  tre_slice:slack and tre_slice:electrical, under which nothing failed.
+- signoff-slice-12 judged run slice-r15 again with those rows removed and
+  the locked limits in place: **SIGNOFF PASS**, 28 passed. Setup +29.6
+  ps at SS, hold +2.8 ps at FF and +18.0 ps at SS, no slew pin, routing,
+  DRC and LVS clean, IR drop 0.82% (VDD) and 0.72% (VSS), 50.07 mW. The
+  figures are in runs/signoff.csv and runs/slice-r15.rst.

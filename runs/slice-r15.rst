@@ -125,3 +125,59 @@ Before and after, from the flow's own reports:
    * - cells, area
      - 31,308, 5,118 um2
      - 31,310, 5,118 um2
+
+Sign-off runs signoff-slice-11 and signoff-slice-12
+---------------------------------------------------
+
+``signoff run signoff/tre_slice.toml -j 6 --record`` (signoff-slice-11)
+failed only on its ``pending/*`` items: nothing failed under the rows
+tre_slice:slack and tre_slice:electrical, which were then removed.
+``signoff run signoff/tre_slice.toml -j 7 --record`` again
+(signoff-slice-12, with the locked limits in place for its lock check)::
+
+    SIGNOFF PASS tre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup WNS, functional mode
+     - +29.6 ps
+     - +171.8 ps
+     - +234.6 ps
+   * - hold WNS, both modes
+     - +18.0 ps
+     - +9.4 ps
+     - +2.8 ps
+   * - worst slew (limit 320 ps)
+     - 307.5 ps
+     - 279.0 ps
+     - 275.7 ps
+
+- Setup TNS 0 (no endpoint misses); worst path
+  ``u_seq_table.read_way[1]`` to ``u_seq_table.last_word[50]``.
+- Hold at FF: ``g_way[0].u_way.u_sram.write_data[84]`` to the SRAM's
+  ``wd_in[84]``, +2.8 ps; the flow's own report reads +4.2 ps at FF on
+  another endpoint.
+- Slew and capacitance: 0 pins over at every corner in both modes.
+- Routing: 0 violations, 0 of 31,986 signal nets open, no net above M6.
+- DRC: 258 rules on 36 of 180 windows, no judged marker; the GDS matches
+  the database. LVS: 0 shorts, 0 of 31,988 nets open.
+- IR drop (the sign-off command's static check, fed at the M6 pin shapes):
+  VDD 0.82%, VSS 0.72%, against 1.0%.
+- Power 50.07 mW at TT on the workload; cell area 5,118.3 um2; die
+  17,043.9 um2.
+
+Not done
+--------
+
+- The slice of record comes from three build folders whose stamps
+  matched (slice-r12 to the routed repair, slice-r14's patch, this run's
+  mend); it was not built in one make run from a clean checkout.
+- The top is built on slice-r11's views; no top has been built on this
+  slice's views.
+- The hold margin at FF is small (+2.8 ps) and rests on the SRAMs'
+  typical-only view, which the FF corner reads with 10% OCV.

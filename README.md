@@ -21,35 +21,21 @@ middle and up the east strip, and the keep-out is the red square at the
 northeast corner. The routed slice with its cell density is pictured in
 the specification (`doc/spec.rst`, Floorplan).
 
-The design is **not signed off**. The slice of the current RTL was built
-by make from synthesis to GDS and views in run slice-r11 and judged by
-sign-off run signoff-slice-8: OPEN on slack (setup -5.6 ps at SS on one
-endpoint, hold -4.1 ps at FF on two endpoints of an input port path),
-slew (44 pins) and routing (one M2 spacing violation), each listed; its
-power, IR, DRC, LVS, bench, coverage and mutant checks pass. Run
-slice-r12 rebuilt it with the slew repair's test controls free and a new
-patch stage after the routed repair: the flow's own report after the
-patch reads setup +34.2 ps at SS, hold -1.3 ps at FF on one register
-path, 1 slew pin and 13 router violations (`runs/slice-r12.rst`), and
-sign-off run signoff-slice-9 fails it on drc and lvs (one short and two
-M4 spacings that the patch's route left), with setup met at +34.2 ps.
-Run slice-r13 runs the patch again with the nets near the router's
-violations rerouted together and midway buffers on the last slew loads
-(`runs/slice-r13.rst`): the reroute made the route worse (15 violations
-after the first route, 663 in the first round, stopped), so it has no
-database or sign-off verdict. Run slice-r14 routes every net again on
-its kept guides after the patch (`runs/slice-r14.rst`): the flow's own
-report reads 0 router violations, setup +29.6 ps at SS, hold -1.8 ps at
-FF on one register path and 7 slew pins (worst 2.5 ps over). Sign-off
-run signoff-slice-10 on it passes routing, drc and lvs, and leaves only
-slack (hold -1.7 ps at FF, one endpoint) and electrical (7 slew pins). The top's last sign-off run
-(signoff-top-2, FAIL) is of run top-r3, on the RTL before the changes
-listed under RTL freeze; the top on the current flow is being routed in
-run top-r10 (second global route without overflow, setup +2.2 ps after
-the repair stage), whose detailed route was stopped twice at 13 and 105
-violations, with no routed repair or sign-off yet. `make signoff`
-has not been run from a clean checkout. What is open is listed below and
-in `signoff/pending`.
+The design is **not signed off**: the slice has SIGNOFF PASS, the top
+has no sign-off on the current RTL. The slice of the current RTL, built
+by make from synthesis to the routed repair in run slice-r12, its patch
+in run slice-r14 and its mend in run slice-r15 (the mend stage run on its
+own with the committed script, then GDS and views by make), has
+**SIGNOFF PASS** in sign-off run signoff-slice-12:
+setup +29.6 ps at SS, hold +2.8 ps at FF and +18.0 ps at SS in both
+modes, no pin over the slew limit, 0 router violations, DRC and LVS
+clean, IR drop 0.82% on VDD and 0.72% on VSS, 50.1 mW
+(`runs/slice-r15.rst`). The top's
+last sign-off run (signoff-top-2, FAIL) is of run top-r3, on the RTL
+before the changes listed under RTL freeze; the top on the current flow
+is being routed in run top-r10, on the views of run slice-r11, with no
+routed repair or sign-off yet. `make signoff` has not been run from a
+clean checkout. What is open is listed below and in `signoff/pending`.
 
 ## RTL freeze
 
@@ -73,12 +59,13 @@ timing figures are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.0 ns, WNS >= 0 | slice -163.5 ps, 198 endpoints, routed clean and repaired, RTL before the freeze changes | signoff-slice-4 on slice-r6 |
-| | | slice on the current RTL: -5.6 ps, 1 endpoint, routed and repaired | signoff-slice-8 on slice-r11 |
+| | | slice on the current RTL: +29.6 ps, TNS 0, signed off | signoff-slice-12 on slice-r15 |
 | | | top -131.2 ps, 288 endpoints, on the slices' scan inputs, which are now timed in shift mode only; -38 ps on the update engine | signoff-top-2 on top-r3 |
 | | | flat, top with slices: -487.5 ps, into the slices' scan inputs | flat timing on slice-r6 and top-r3 |
 | hold at FF and SS | >= 0 with 8 ps uncertainty | slice met (+0.9 ps at FF) | signoff-slice-4 on slice-r6 |
-| | | slice on the current RTL: -4.1 ps at FF on 2 endpoints (input port path), met at SS and TT | signoff-slice-8 on slice-r11 |
+| | | slice on the current RTL: +2.8 ps at FF, +18.0 ps at SS, +9.4 ps at TT, both modes, signed off | signoff-slice-12 on slice-r15 |
 | | | top -31.8 ps at SS, from the slices' hout_data into the merge; flat -88.5 ps at SS | signoff-top-2, flat timing |
+| slew at every corner | at most 320 ps | slice: 0 pins over, worst 307.5 ps at SS | signoff-slice-12 on slice-r15 |
 | fabric clock | 2.5 ns | routed; shift and func setup met at SS | top-r3 |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the constraints; early check passes | ci |
 | port budgets | ingress 450 ps in, egress 500 ps out, AHB-Lite 1.0 ns; scan ports a third of the shift period, shift mode only | in the constraints; early check passes | ci |
@@ -86,13 +73,14 @@ timing figures are estimates.
 | channels between slices | at most 12 um | 5.83 um, routed top | top-r3 |
 | SLVT share at each level | at most 32% | slice 2.0%, top 3.3% (routed netlists) | slice-r6, top-r3 |
 | static IR drop per rail, engine | at most 3% (top 2.0%, slice 1.0%) | VDD 2.44% (top 1.70% + slice 0.74%), VSS 2.44% (1.66% + 0.78%) at TT and the workload's power | ir-1 on slice-r6 and top-r3 |
+| | | slice on the current RTL, the sign-off command's IR check: VDD 0.82%, VSS 0.72% (its limit 1.0%) | signoff-slice-12 on slice-r15 |
 | keep-out, no cells or M1 to M7 wires | 25 x 25 um | clear | top-r3 |
 | headers per 1,000 cycles | at least 500 | 500 | bench workload |
 | first ingress beat to first egress beat | at most 24 cycles | 21 | bench workload |
 | core cycles per update per slice | at most 64 | 63 | bench workload |
 | table fill at the first FULL, ordered and strided TEIDs | within 5 points of random TEIDs | 7 of 8 patterns within; consecutive TEIDs from 0x12345678 reach 62.70% against 68.23% (5.53 points) | `make fill-bench`, RTL |
 | line and branch coverage from the bench | at least 90% | top 99.6% of lines, 99.3% of branches; slice 100% and 100% | sign-off coverage check in CI at commit 4c50c78 |
-| cells, slice | 26,000 planned, 52,000 ceiling | 22,632 (synthesis), 24,491 placed, 31,141 routed and repaired (with 4,066 hold and 1,080 clock buffers) | slice-r11 |
+| cells, slice | 26,000 planned, 52,000 ceiling | 22,632 (synthesis), 24,491 placed (slice-r11); 31,310 routed, with 4,207 hold and 1,080 clock buffers, 5,118 um2 (73.5% of the rows); sign-off counts 21,546 without buffers and ties | slice-r15, signoff-slice-12 |
 | cells, top own logic | 45,000 planned, 90,000 ceiling | 45,700 (synthesis), 48,206 placed | top synthesis and placement on the current RTL (top-r5) |
 | cells, engine | 224,000 as placed | 244,134 placed (eight slices of 24,491 and the top's 48,206) | slice-r8, top-r5 |
 | SRAMs | 72 | 72 (nine in each of the eight slices) | slice-r8 |
@@ -106,45 +94,21 @@ timing figures are estimates.
 
 ## What is open
 
-- The slice (run slice-r11, sign-off run signoff-slice-8) misses setup by
-  5.6 ps at SS on one endpoint and hold by 4.1 ps at FF on an input port
-  path, and has 44 pins over the slew limit (16 at TT, 10 at FF) and one
-  M2 spacing violation. In that run the global-route stage and the routed
-  repair put repeaters on wires over 80 um: the resizer's own limit is
-  151 um here, and the tree stage's buffers stood beside their drivers
-  with 120 to 145 um of wire (`place5759` of run slice-r10 among them).
-  Setup after the routed repair went from -47.5 to -5.6 ps
-  (runs/slice-r11.rst). Nine of the slew pins are inputs of the scan_en
-  tree, which repair left alone under case analysis; the flow now repairs
-  with scan_en free, which has not been built. A flavour swap on the
-  routed wires was tried in that run and withdrawn: the global router's
-  incremental mode, without which it crashed, took the wires of the nets
-  it touched (8 opens in sign-off's LVS).
-- Run slice-r12 built the slice again with the slew repair's test
-  controls free and a patch stage after the routed repair, which repairs
-  on the extracted wires and routes only the changed nets. The routed
-  repair's full reroute again lost its margin (+32.5 ps on global routes,
-  -6.2 ps routed, 34 slew pins); the patch then held what it repaired
-  (+34.0 ps before its route, +34.2 ps after, 1 slew pin) but left hold
-  -1.3 ps at FF on one register path and 13 router violations, since the
-  nets that keep their wires are fixed for the router
-  (runs/slice-r12.rst). Sign-off run signoff-slice-9 on it: FAIL on drc
-  and lvs (one short and two M4 spacings from the patch's route), open on
-  routing (13), slack (hold -1.2 ps at FF, setup met at +34.2 ps) and
-  electrical (1 slew pin); slice-r11 stays the slice under the top.
-- Run slice-r13 reruns the patch on slice-r12's routed repair. After the
-  patch's route, the nets that a violation names and every net whose
-  guide meets a violation's box lose their wires and are routed again
-  together, up to three rounds; loads still over the slew limit get a
-  buffer midway. Its first route repeated slice-r12's (15 violations after
-  twelve passes); the first neighbour round, 774 nets routed again among
-  the fixed wires of all others, went 9,427 ... 663 violations and was
-  stopped. The flow now routes every guided net again on its kept
-  guides after the patch's global route (run slice-r14: 0 router
-  violations, setup +29.6 ps, hold -1.8 ps at FF on one endpoint, 7 slew
-  pins, no sign-off yet). A
-  trial with hold at twice the margin added 1,386 cells and stood at 338
-  violations, and was dropped (runs/slice-r13.rst).
+- The slice is signed off (sign-off run signoff-slice-12 on run
+  slice-r15). It took six attempts on its last slack, electrical and
+  routing misses: the routed repair's full reroute (slice-r11: setup
+  -5.6 ps, 44 slew pins), a patch routing only the changed nets
+  (slice-r12: 13 router violations, one short and two M4 spacings), the
+  same with neighbour rounds (slice-r13: 15 violations became 663), the
+  patch with every guided net rerouted on its kept guides (slice-r14: 0
+  violations, hold -1.7 ps at FF on one endpoint, 7 slew pins 2.5 ps
+  over), and the mend stage (slice-r15), whose first placement of the
+  delay cell beside the scan input left one short that two reroute rounds
+  kept. Its hold margin at FF is small: +2.8 ps in sign-off, +4.2 ps in
+  the flow's own report, which reads another endpoint.
+  The slice was not built in one make run from a clean checkout: its
+  stages come from three build folders whose stamps matched
+  (`runs/slice-r15.rst`).
 - Run top-r10 took run top-r9 on: the repair stage's second global route
   had no overflow on the routed slice's views (setup +2.2 ps, hold -11.9
   ps at FF on its routes). Its detailed route, at the router's default of
@@ -251,7 +215,8 @@ run slice-r8 ran with 8 and run top-r5 with 8, its detailed route with 12.
 |---|---|
 | `make slice-route` | routed slice with fill, `route.odb`, `route.spef` |
 | `make slice-eco` | repair on the routed slice, with a new route of every net |
-| `make slice-patch` | patch of the last misses with a route of the changed nets, `final.odb`, `final.def`, `final.spef` |
+| `make slice-patch` | patch of the last misses with a route of every guided net on its kept guides, then the mend stage, `final.odb`, `final.def`, `final.spef` |
+| `make slice-mend` | mend of the misses the patch leaves, a cell beside each and a route of their nets alone, `mend.odb` |
 | `make slice-gds`, `make slice-views` | slice GDS; LEF abstract, Liberty at SS, TT and FF, netlist |
 | `make top-route`, `make top-gds` | routed top and its GDS with the slice GDS merged in |
 | `make top-timing` | top timing at SS and FF in both modes, one corner a session |
