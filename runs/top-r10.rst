@@ -63,10 +63,44 @@ The route stage now stops after 20 passes and the routed repair reroutes
 the nets that the remaining violations name (``flow/top/detail.tcl``,
 ``flow/top/eco.tcl``); neither change has run yet.
 
+Detailed route with the 20-pass cap
+-----------------------------------
+
+The route stage of commit dbe3b5d (at most 20 passes) was started a third
+time on the same ``repair.odb``, eight threads, the slice views held as
+old with ``-o``::
+
+    make NUM_THREADS=8 -o build/tre_slice/views/tre_slice.lef -o build/tre_slice/views/tre_slice_ss.lib -o build/tre_slice/views/tre_slice_ff.lib top-route
+
+It ran beside the slice's mend stage and sign-off (six and seven threads)
+and a CI run. It repeated the earlier runs pass for pass, with these
+times (elapsed, from the router's own lines)::
+
+    29341.  cpu time = 04:38:55, elapsed time = 00:38:13
+    5100.   cpu time = 07:24:00, elapsed time = 01:00:28
+    4051.   cpu time = 05:42:06, elapsed time = 00:48:19
+    253.    cpu time = 02:48:03, elapsed time = 00:29:13
+    122.    cpu time = 00:25:01, elapsed time = 00:15:02
+    105.    cpu time = 00:12:50, elapsed time = 00:11:54
+    105.    cpu time = 00:19:14, elapsed time = 00:19:13
+    75.     cpu time = 00:16:50, elapsed time = 00:16:50
+    14.     cpu time = 00:40:16, elapsed time = 00:40:21
+
+From the sixth pass on, cpu time equals elapsed time: one worker, on one
+thread, holds each pass for 12 to 40 minutes (the ninth, which took the
+violations from 75 to 14, ran 40 minutes), so the eleven passes left to
+the cap would take hours more. The route was stopped in its tenth pass,
+with no database, since it and the routed repair after it would not have
+ended in the time left for this build.
+Where the last violations lie was not read: the router writes its report
+only at the end.
+
 Not done
 --------
 
-- The detailed route was stopped twice, in its fourteenth and its seventh
-  pass; the routed repair, GDS and sign-off of top-r10 have not run. The top's figures of record are still sign-off run
+- The detailed route was stopped three times, in its fourteenth, seventh
+  and tenth pass; the routed repair, GDS and sign-off of top-r10 have not
+  run. The top's figures of record are still sign-off run
   signoff-top-2 on run top-r3.
-- top-r10 is built on slice-r11's views, not on run slice-r12's.
+- top-r10 is built on slice-r11's views, not on those of the slice of
+  record, run slice-r15 (SIGNOFF PASS in sign-off run signoff-slice-12).

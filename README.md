@@ -33,8 +33,9 @@ clean, IR drop 0.82% on VDD and 0.72% on VSS, 50.1 mW
 (`runs/slice-r15.rst`). The top's
 last sign-off run (signoff-top-2, FAIL) is of run top-r3, on the RTL
 before the changes listed under RTL freeze; the top on the current flow
-is being routed in run top-r10, on the views of run slice-r11, with no
-routed repair or sign-off yet. `make signoff` has not been run from a
+was routed in run top-r10, on the views of run slice-r11, to 14
+router violations after nine passes, with no routed database, routed
+repair or sign-off yet. `make signoff` has not been run from a
 clean checkout. What is open is listed below and in `signoff/pending`.
 
 ## RTL freeze
@@ -115,9 +116,12 @@ timing figures are estimates.
   64 passes, stood at 13 violations from its fourteenth pass and was
   stopped; run again, it repeated the same passes and was stopped in its
   seventh. The route stage now stops after 20 passes and the routed repair
-  reroutes the nets the violations name; that has not run. No routed
-  repair, GDS or sign-off of the top yet. It is built on slice-r11's views
-  (runs/top-r10.rst).
+  reroutes the nets the violations name. A third route with that cap
+  repeated the passes to 75 violations and reached 14 in its ninth pass,
+  but from the sixth pass on each pass ran on one thread for 12 to 40
+  minutes, and it was stopped in its tenth with no database. No routed
+  repair, GDS or sign-off of the top yet. It is built on slice-r11's
+  views, not on the signed-off slice-r15's (runs/top-r10.rst).
 - The kit-update ECO's first round ran on slice-r12 as a trial frozen
   slice (run kit-eco-2): no barred cell, setup +16.6 ps at SS on the
   release's heavier wires (+34.2 ps on the kit's), hold +4.9 ps at FF
