@@ -35,13 +35,16 @@ check_placement
 global_connect
 check_supply
 
-# Route in detail, at most 20 passes. With the router's default of 64,
-# run top-r10's route stood at 13 to 14 violations from its 14th pass on
-# and took hours more on them; the routed repair reroutes the nets that
-# a violation names.
-set route_passes 20
+# Route in detail, at most 6 passes. In each of run top-r10's three
+# routes the router stood at about 105 violations after six passes, and
+# from there each pass ran on one thread for 12 to 40 minutes (75 after
+# eight, 14 after nine, 13 to 14 from the fourteenth on). The routed
+# repair takes the wires off the nets that the remaining violations name
+# and routes them again. The violations are written after every pass, to
+# show where they lie.
+set route_passes 6
 puts "route: detailed route on $min_route_layer to $top_route_layer, $threads threads, at most $route_passes passes"
-detailed_route -droute_end_iter $route_passes -output_drc $report_dir/route_drc.rpt -verbose 1
+detailed_route -droute_end_iter $route_passes -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 set handle [open $report_dir/route_drc.rpt]
 set violations [regexp -all {violation type:} [read $handle]]
 close $handle
