@@ -3,6 +3,7 @@
 set stage_name kit_eco
 source flow/common.tcl
 source $::env(KIT_DIR)/kit.tcl
+source flow/eco_steps.tcl
 
 # A round starts from the frozen copy or from the round before it.
 set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "frozen"}]
@@ -153,6 +154,11 @@ print_slack "swapped"
 # high, so only there do the scan paths get their hold buffers.
 global_route -start_incremental
 repair_design
+# In run kit-eco-3 on run slice-r15, repair_design found three of the
+# slew misses that the release's wires bring (two nets 0.2 to 6.5 ps over
+# at SS) and mended none, so the drivers of the pins still over the limit
+# on the extracted wires are sized up one step.
+puts "kit_eco: [size_slew_drivers] slew drivers sized up"
 repair_timing -setup -setup_margin $setup_margin -max_passes 10
 print_slack "setup repaired"
 unset_dont_use [get_lib_cells */$hold_cells]
@@ -210,9 +216,17 @@ check_supply
 # Route the touched nets in detail. Where the router finds a pin without
 # an access point (DRT-1231), often on a net that the ECO left alone, the
 # wires of that pin's net come off too and the route starts again.
+# A round that changed no net keeps the route of the round before it,
+# whose violations stand.
 set route_attempts 4
 set attempt 1
-while {[catch {tee -file $report_dir/kit_eco_route_$attempt.log \
+set kept_report $build_dir/reports/$start/kit_eco_drc.rpt
+if {$touched == 0 && [file exists $kept_report]} {
+  file copy -force $kept_report $report_dir/kit_eco_drc.rpt
+  set attempt 0
+  puts "kit_eco: no net changed, the route of $start stands"
+}
+while {$attempt > 0 && [catch {tee -file $report_dir/kit_eco_route_$attempt.log \
     "detailed_route -output_drc $report_dir/kit_eco_drc.rpt -verbose 1"} message]} {
   set handle [open $report_dir/kit_eco_route_$attempt.log]
   set pins [regexp -all -inline -line {DRT-1231\]\s+Pin\s+(\S+)\s+does not have access point} [read $handle]]
