@@ -500,3 +500,13 @@ without taps and macros.
      - 0 (router)
      - 5,118 um2
      - slice-r15.rst
+   * - kit-eco-3
+     - slice
+     - kit-update ECO, both rounds, GDS and views on slice-r15 as the frozen slice; sign-off run signoff-slice-eco-1 FAIL on 5 slew pins at SS (326.5 ps) and the missing record
+     - +10.4 ps
+     - 0.0 ps
+     - +5.0 ps (FF)
+     -
+     - 0 (router)
+     - 5,122 um2
+     - kit-eco-3.rst
