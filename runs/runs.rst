@@ -510,3 +510,23 @@ without taps and macros.
      - 0 (router)
      - 5,122 um2
      - kit-eco-3.rst
+   * - top-r11
+     - top
+     - the top again from its floorplan on slice-r15's views; repair stage, detailed route capped at six passes, in its third pass at the time of its record
+     - -9.9 ps after repair
+     - -28.3 ps after repair
+     - -7.3 ps (FF, after repair)
+     - 0
+     - 4,904 (router, second pass)
+     - 9,106 um2 (placed)
+     - top-r11.rst
+   * - kit-eco-4
+     - slice
+     - kit-update ECO on slice-r15 with slew drivers sized up; sign-off run signoff-slice-eco-2 FAIL on four nets of the resized flop left without wires
+     - +10.6 ps
+     - 0.0 ps
+     - +5.0 ps (FF)
+     -
+     - 0 (router); 4 nets open
+     - 5,122 um2
+     - kit-eco-4.rst

@@ -521,3 +521,15 @@ Slice, signoff-slice-10 to signoff-slice-12
   ps at SS, hold +2.8 ps at FF and +18.0 ps at SS, no slew pin, routing,
   DRC and LVS clean, IR drop 0.82% (VDD) and 0.72% (VSS), 50.07 mW. The
   figures are in runs/signoff.csv and runs/slice-r15.rst.
+
+Slice kit ECO, signoff-slice-eco-1 and signoff-slice-eco-2
+----------------------------------------------------------
+
+``signoff run signoff/tre_slice_eco.toml`` on the kit-update ECO of the
+frozen slice slice-r15, the release's extraction rules at every corner.
+
+- signoff-slice-eco-1 judged run kit-eco-3 (runs/kit-eco-3.rst), without
+  ``--record``: FAIL, 28 passed; failed electrical (5 pins over the slew
+  limit at SS, worst ``_18616_/B2`` 326.5 ps against 320) and record.
+- signoff-slice-eco-2 judged run kit-eco-4 (runs/kit-eco-4.rst), with
+  ``--record``. Its verdict and figures are in runs/kit-eco-4.rst.

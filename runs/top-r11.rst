@@ -1,0 +1,94 @@
+Top on slice-r15's views, run top-r11
+=====================================
+
+Run top-r11 builds the top again from its floorplan on the views, GDS and
+abstract of run slice-r15, the slice with SIGNOFF PASS (sign-off run
+signoff-slice-12), copied into the project's build folder. The top's
+synthesis and scan stamps stood; the slice LEF differs from slice-r11's
+in the top edge of its obstruction, so the floorplan and every later
+stage ran again. Fourteen threads, beside the slice's kit ECO (runs
+kit-eco-3 and kit-eco-4, three and four threads) and a CI run::
+
+    make NUM_THREADS=14 top-route
+
+The route stage stops after six detailed-route passes (commit e2f55fe),
+the point where each of run top-r10's three routes stood at
+about 105 violations and each further pass ran on one thread for 12 to
+40 minutes; the routed repair is to reroute the nets that the remaining
+violations name. The violations are written after every pass.
+
+Stages to the repair
+--------------------
+
+::
+
+    floorplan: 8 slices of 97.416 x 174.96 um in two rows of 4
+    floorplan: die 0 0 439.344 394.47
+    pdn: VDD 72 bumps, 864 feed points
+    pdn: VSS 56 bumps, 672 feed points
+    scan: swapped 16232 flops
+    place: scan_en drives 16264 pins through 1093 buffers in 4 levels
+    place: 75 input ports buffered ahead of logic
+    place: 48298 cells of the top, 9106 um2, 36.1% of 25203 um2 of rows
+    place: 943.51 s, 3774588 KB peak
+    cts: 4229 tree buffers
+    cts: placed, func ss: setup WNS -6.4 ps, TNS -53.3 ps, hold WNS -5.3 ps, TNS -10.8 ps
+    cts: placed, func ff: setup WNS 205.2 ps, TNS 0.0 ps, hold WNS -8.0 ps, TNS -33.4 ps
+    cts: 1341.61 s, 4109804 KB peak
+    grt: total overflow 0
+    grt: func ss: setup WNS -12.4 ps, TNS -82.0 ps, hold WNS -63.2 ps, TNS -20435.5 ps
+    grt: func ff: setup WNS 208.6 ps, TNS 0.0 ps, hold WNS -45.5 ps, TNS -21585.2 ps
+    grt: 637.83 s, 2889436 KB peak
+    repair: after setup repair, func SS: setup WNS 10.1 ps, TNS 0.0 ps, hold WNS -63.2 ps, TNS -20435.5 ps
+    repair: after hold repair, func SS: setup WNS 10.1 ps, TNS 0.0 ps, hold WNS 6.1 ps, TNS 0.0 ps
+    repair: after hold repair, func FF: setup WNS 224.6 ps, TNS 0.0 ps, hold WNS 5.0 ps, TNS 0.0 ps
+    repair: global route overflow 0
+    repair: repaired, func SS: setup WNS -9.9 ps, TNS -28.3 ps, hold WNS 0.7 ps, TNS 0.0 ps
+    repair: repaired, func FF: setup WNS 196.4 ps, TNS 0.0 ps, hold WNS -7.3 ps, TNS -71.3 ps
+    repair: repaired, shift SS: setup WNS 197.4 ps, TNS 0.0 ps, hold WNS -10.0 ps, TNS -10.0 ps
+    repair: repaired, shift FF: setup WNS 434.0 ps, TNS 0.0 ps, hold WNS -7.3 ps, TNS -75.3 ps
+    repair: 9443.97 s, 5308836 KB peak
+
+- The figures follow run top-r10 on slice-r11's views closely (global
+  route -12.4 ps against -8.8 ps at SS; after the second global route
+  -9.9 ps against +2.2 ps at SS and -7.3 ps against -11.9 ps hold at FF).
+- The repair stage took 9,444 s against top-r10's 3,004 s. The hold
+  repair (2,814 buffers) wrote its last line at 02:00 and had ended by
+  04:14, with no progress line between. A stack taken during it showed each hold buffer's incremental
+  global route (``RepairHold::makeHoldDelay`` into
+  ``GlobalRouter::updateDirtyRoutes``, ``FastRouteCore::getOverflow2D``).
+  Why this repair took longer than top-r10's was not found.
+
+Detailed route
+--------------
+
+The route stage's global route had no overflow. Its detailed route, on
+fourteen threads beside the slice's kit ECO (four threads), by pass at the
+time of this record::
+
+    [INFO DRT-0199]   Number of violations = 30498.
+    [INFO DRT-0267] cpu time = 05:26:38, elapsed time = 00:30:16, memory = 19795.82 (MB), peak = 22429.96 (MB)
+    [INFO DRT-0199]   Number of violations = 4904.
+    [INFO DRT-0267] cpu time = 08:11:18, elapsed time = 00:49:18, memory = 21935.09 (MB), peak = 25720.61 (MB)
+
+After the second pass, by type and layer (the router's own table)::
+
+    Viol/Layer     M1   M2   V2   M3   V3   M4   V4   M5   V5   M6   V6   M7
+    CutSpcTbl       0    0    0    0  115    0  162    0   19    0   51    0
+    EOL             0  309    0   54    0  102    0    5    0    4    0    1
+    Metal Spacing   3   97    0  603    0   95    0    4    0   12    0    5
+    Recheck         5  381    0  271    0   34    0    1    0    0    0    0
+    Short           0  206    4  101    0  128    0    4    0    2    0    0
+    eolKeepOut      0 1446    0  176    0  456    0   27    0   18    0    3
+
+top-r10's route had 29,341 and 5,100 after the same passes. The route
+went on in its third pass; its routed repair, GDS and sign-off are still
+to run.
+
+Not done
+--------
+
+- The route's last four passes, the routed repair (``make top-eco``), the
+  GDS and the sign-off of the top. The top's figures of record are still
+  those of sign-off run signoff-top-2 on run top-r3.
+- The cause of the repair stage's slow hold repair was not found.

@@ -32,11 +32,16 @@ modes, no pin over the slew limit, 0 router violations, DRC and LVS
 clean, IR drop 0.82% on VDD and 0.72% on VSS, 50.1 mW
 (`runs/slice-r15.rst`). The top's
 last sign-off run (signoff-top-2, FAIL) is of run top-r3, on the RTL
-before the changes listed under RTL freeze; the top on the current flow
-was routed in run top-r10, on the views of run slice-r11, to 14
-router violations after nine passes, with no routed database, routed
-repair or sign-off yet. `make signoff` has not been run from a
-clean checkout. What is open is listed below and in `signoff/pending`.
+before the changes listed under RTL freeze. Run top-r11 builds the top
+again on slice-r15's views: its repair stage ended at setup -9.9 ps at SS
+and hold -7.3 ps at FF on its second global route, and its detailed route
+(at most six passes) had 30,498 and 4,904 violations after its first two
+passes at the time of this record, with no routed database, routed repair
+or sign-off yet (`runs/top-r11.rst`). The slice's kit-update ECO on
+slice-r15 (run kit-eco-4) met setup (+10.6 ps at SS), hold (+5.0 ps at
+FF) and slew on the release's wires, but its sign-off failed on four nets
+that the ECO left without wires (`runs/kit-eco-4.rst`).
+`make signoff` has not been run from a clean checkout. What is open is listed below and in `signoff/pending`.
 
 ## RTL freeze
 
@@ -110,6 +115,13 @@ timing figures are estimates.
   The slice was not built in one make run from a clean checkout: its
   stages come from three build folders whose stamps matched
   (`runs/slice-r15.rst`).
+- Run top-r11 builds the top on slice-r15's views, the signed-off slice.
+  Its repair stage took 9,444 s (top-r10: 3,004 s), most of it in a hold
+  repair of 2,814 buffers, each with its incremental global route. Its
+  detailed route now stops after six passes, where top-r10's routes stood
+  at about 105 violations and went on one thread; the routed repair is to
+  reroute the nets that the remaining violations name. It was in its
+  third pass at the time of this record (`runs/top-r11.rst`).
 - Run top-r10 took run top-r9 on: the repair stage's second global route
   had no overflow on the routed slice's views (setup +2.2 ps, hold -11.9
   ps at FF on its routes). Its detailed route, at the router's default of
@@ -122,11 +134,18 @@ timing figures are estimates.
   minutes, and it was stopped in its tenth with no database. No routed
   repair, GDS or sign-off of the top yet. It is built on slice-r11's
   views, not on the signed-off slice-r15's (runs/top-r10.rst).
-- The kit-update ECO's first round ran on slice-r12 as a trial frozen
-  slice (run kit-eco-2): no barred cell, setup +16.6 ps at SS on the
-  release's heavier wires (+34.2 ps on the kit's), hold +4.9 ps at FF
-  after 40 hold buffers, 6 router violations. Its second round, GDS and
-  sign-off did not run, and the top's ECO has never run.
+- The slice's kit-update ECO ran on slice-r15 as the frozen slice. Run
+  kit-eco-3 routed clean and kept setup +10.4 ps at SS and hold +5.0 ps
+  at FF, but its sign-off (signoff-slice-eco-1) failed on 5 pins up to
+  6.5 ps over the slew limit at SS, which `repair_design` reported and
+  left. Run kit-eco-4 sized those two drivers up and met slew, setup
+  (+10.6 ps) and hold (+5.0 ps at FF) with 0 router violations, but its
+  sign-off (signoff-slice-eco-2) failed on four nets of the resized scan
+  flop `g_way[0].u_way.key[9]` that have no wire at all: the ECO took
+  their wires off and the router, which reported 0 violations, never
+  routed them. The ECO script lacks the check for nets without wires or
+  guides that the slice's patch and mend stages have. The top's ECO has
+  never run, since no top is frozen.
 - Run top-r6, the top on the resistance-aware routes and views of slice-r9's
   detailed route, had the best setup of any top run after its first global
   route (-15.8 ps at SS), but its repair stage's hold buffers left 87
@@ -189,9 +208,6 @@ timing figures are estimates.
 - `make signoff` has not been run from a clean checkout. Its steps were
   run one by one on the build, as recorded in
   [runs/signoff.rst](runs/signoff.rst).
-- The kit-update ECO (`make slice-kit-eco`, `make top-kit-eco`) has run
-  only on a stand-in copy of slice-r6 with planted barred cells (run
-  kit-eco-1); the top's ECO has never run.
 - Mutants: the sign-off draws catch 90% and 95% at both levels (CI at
   commit 4c50c78). Survivors are listed in
   [runs/signoff.rst](runs/signoff.rst); none was proved equivalent by a
