@@ -98,7 +98,15 @@ top's route::
   3 um of (70, 126) um: the clock, data, scan enable and scan input nets
   of ``g_way[0].u_way.key[9]``, the scan flop that the slew step sized
   up.
-- electrical now passes at every corner, and slack passes (36 items).
+- electrical now passes at every corner, and slack passes (36 items):
+  setup +10.6 ps at SS, hold +5.0 ps at FF.
+- Every other check passed: frozen, equiv, DRC, IR, power (50.12 mW),
+  bench, coverage, gate simulation and mutants among them. Verdict::
+
+    SIGNOFF FAIL tre_slice_eco (not signed off): 26 passed; failed: routing, lvs, parasitics; not applicable: antenna, rebuilt, levels, faults, record
+
+  The run took 31 minutes. Its figures are in runs/signoff.csv under
+  ``tre_slice_eco``.
 
 Diagnosis
 ---------
