@@ -512,12 +512,12 @@ without taps and macros.
      - kit-eco-3.rst
    * - top-r11
      - top
-     - the top again from its floorplan on slice-r15's views; repair stage, detailed route capped at six passes, in its third pass at the time of its record
-     - -9.9 ps after repair
-     - -28.3 ps after repair
-     - -7.3 ps (FF, after repair)
+     - the top again from its floorplan on slice-r15's views; repair stage, detailed route capped at six passes, routed to 2 violations
+     - -44.7 ps routed (-9.9 ps after repair)
+     - -4.0 ns routed
+     - -11.2 ps (FF, routed)
      - 0
-     - 4,904 (router, second pass)
+     - 2 (router)
      - 9,106 um2 (placed)
      - top-r11.rst
    * - kit-eco-4

@@ -62,16 +62,21 @@ Stages to the repair
 Detailed route
 --------------
 
-The route stage's global route had no overflow. Its detailed route, on
-fourteen threads beside the slice's kit ECO (four threads), by pass at the
-time of this record::
+The route stage's global route had no overflow. Its detailed route ran
+on fourteen threads beside the slice's kit ECO (four threads) and two CI
+runs. Violations by pass (the router's own lines)::
 
-    [INFO DRT-0199]   Number of violations = 30498.
-    [INFO DRT-0267] cpu time = 05:26:38, elapsed time = 00:30:16, memory = 19795.82 (MB), peak = 22429.96 (MB)
-    [INFO DRT-0199]   Number of violations = 4904.
-    [INFO DRT-0267] cpu time = 08:11:18, elapsed time = 00:49:18, memory = 21935.09 (MB), peak = 25720.61 (MB)
+    30498.  cpu time = 05:26:38, elapsed time = 00:30:16
+    4904.   cpu time = 08:11:18, elapsed time = 00:49:18
+    3824.   cpu time = 05:38:21, elapsed time = 00:41:44
+    154.    cpu time = 02:49:15, elapsed time = 00:21:51
+    13.     cpu time = 00:18:39, elapsed time = 00:09:50
+    2.      cpu time = 00:04:16, elapsed time = 00:04:05
 
-After the second pass, by type and layer (the router's own table)::
+top-r10's routes had 29,341, 5,100, 4,051, 253, 122 and 105 after the
+same passes. This route reached 2 in six passes, in 2 h 37 min, with no
+single-thread tail. After the second pass, by type and layer (the
+router's own table)::
 
     Viol/Layer     M1   M2   V2   M3   V3   M4   V4   M5   V5   M6   V6   M7
     CutSpcTbl       0    0    0    0  115    0  162    0   19    0   51    0
@@ -81,14 +86,43 @@ After the second pass, by type and layer (the router's own table)::
     Short           0  206    4  101    0  128    0    4    0    2    0    0
     eolKeepOut      0 1446    0  176    0  456    0   27    0   18    0    3
 
-top-r10's route had 29,341 and 5,100 after the same passes. The route
-went on in its third pass; its routed repair, GDS and sign-off are still
-to run.
+The second pass's report, binned in 20 um squares, puts the most
+violations in the spine (y = 177 to 217 um): 1,113 of the 4,904 in the
+four squares at x = 380 to 420 um, the spine's east end at the mouth of
+the east strip, and 432 in the two at x = 0 to 20 um, its west end, where
+the 291 ingress pins enter.
+
+Stage's end::
+
+    route: 2 router violations
+    reports: route func SS: setup WNS -44.7 ps, TNS -3999.9 ps, hold WNS 2.2 ps, TNS 0.0 ps
+    reports: route func FF: setup WNS 187.6 ps, TNS 0.0 ps, hold WNS -11.2 ps, TNS -271.1 ps
+    reports: route shift SS: setup WNS 184.3 ps, TNS 0.0 ps, hold WNS 2.2 ps, TNS 0.0 ps
+    reports: route shift FF: setup WNS 400.5 ps, TNS 0.0 ps, hold WNS -11.2 ps, TNS -271.1 ps
+    reports: route 2 router violations
+    reports: route 78615 cells, 4283 clock buffers, 25962 hold cells, 100460 fill, cell area 11771 um2, 46.7% of the rows
+    route: 11013.79 s, 26698540 KB peak
+
+- The two violations: a short on M2 between ``_07083_`` and ``net6568``
+  at (238.2, 207.5) um, and an M3 spacing between VSS and ``net34076``
+  at (395.6, 179.3) um. The routed repair takes the wires off both
+  signal nets and routes them again.
+- Setup at SS on the extracted wires: -44.7 ps, TNS -4.0 ns, against
+  -9.9 ps on the repair stage's second global route. The worst endpoints
+  are the update engine's queues, ``u_update_engine.g_slice[4].queue[0][41]``
+  (-44.7 ps) and ``g_slice[3].queue[0][*]`` (-37 to -43 ps), the class
+  that signoff-top-2 read at -38 ps.
+- Hold at FF: -11.2 ps, TNS -271.1 ps. The worst endpoints are scan
+  inputs in ``u_egress.g_entry[6]`` (-5.9 to -11.2 ps) and
+  ``u_merge.column_data[2][57]`` D (-8.2 ps).
+- Slew: 78 pins over at SS in the stage's report, worst ``wire10528/A``
+  at 586.5 ps, then ``_61629_/B`` and ``_61643_/B`` at 420 ps.
+- The chain then started the routed repair (``make top-eco``).
 
 Not done
 --------
 
-- The route's last four passes, the routed repair (``make top-eco``), the
-  GDS and the sign-off of the top. The top's figures of record are still
-  those of sign-off run signoff-top-2 on run top-r3.
+- The routed repair, the GDS and the sign-off of the top. The top's
+  figures of record are still those of sign-off run signoff-top-2 on run
+  top-r3.
 - The cause of the repair stage's slow hold repair was not found.

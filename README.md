@@ -35,9 +35,10 @@ last sign-off run (signoff-top-2, FAIL) is of run top-r3, on the RTL
 before the changes listed under RTL freeze. Run top-r11 builds the top
 again on slice-r15's views: its repair stage ended at setup -9.9 ps at SS
 and hold -7.3 ps at FF on its second global route, and its detailed route
-(at most six passes) had 30,498 and 4,904 violations after its first two
-passes at the time of this record, with no routed database, routed repair
-or sign-off yet (`runs/top-r11.rst`). The slice's kit-update ECO on
+(at most six passes) reached 2 router violations. Routed and extracted,
+it reads setup -44.7 ps at SS on the update engine's queues, hold
+-11.2 ps at FF and 78 slew pins; its routed repair, GDS and sign-off have
+not run yet (`runs/top-r11.rst`). The slice's kit-update ECO on
 slice-r15 (run kit-eco-4) met setup (+10.6 ps at SS), hold (+5.0 ps at
 FF) and slew on the release's wires, but its sign-off failed on four nets
 that the ECO left without wires (`runs/kit-eco-4.rst`).
@@ -120,8 +121,10 @@ timing figures are estimates.
   repair of 2,814 buffers, each with its incremental global route. Its
   detailed route now stops after six passes, where top-r10's routes stood
   at about 105 violations and went on one thread; the routed repair is to
-  reroute the nets that the remaining violations name. It was in its
-  third pass at the time of this record (`runs/top-r11.rst`).
+  reroute the nets that the remaining violations name. It reached 2
+  violations in six passes (2 h 37 min, no single-thread tail), with
+  setup -44.7 ps at SS, hold -11.2 ps at FF and 78 slew pins on the
+  extracted wires (`runs/top-r11.rst`).
 - Run top-r10 took run top-r9 on: the repair stage's second global route
   had no overflow on the routed slice's views (setup +2.2 ps, hold -11.9
   ps at FF on its routes). Its detailed route, at the router's default of
