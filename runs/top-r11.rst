@@ -119,6 +119,30 @@ Stage's end::
   at 586.5 ps, then ``_61629_/B`` and ``_61643_/B`` at 420 ps.
 - The chain then started the routed repair (``make top-eco``).
 
+Routed repair, in progress
+--------------------------
+
+The routed repair (``make NUM_THREADS=14 top-eco``) read ``route.odb``
+and its SPEF. On the repair's own estimates for the changed nets::
+
+    eco: routed, 78 pins over the slew limit
+    eco: slew repaired, 4 pins over the slew limit
+    eco: setup repaired, func SS: setup WNS 50.0 ps, TNS 0.0 ps, hold WNS 2.2 ps, TNS 0.0 ps
+    eco: hold repaired, func FF: setup WNS 203.6 ps, TNS 0.0 ps, hold WNS 5.0 ps, TNS 0.0 ps
+    eco: repaired, func SS: setup WNS 50.2 ps, TNS 0.0 ps, hold WNS 5.3 ps, TNS 0.0 ps
+    eco: repaired, func FF: setup WNS 203.6 ps, TNS 0.0 ps, hold WNS 5.0 ps, TNS 0.0 ps
+    eco: repaired, 4 pins over the slew limit
+    eco: 746 cells added, 2157 nets to route again, 4 of them named by the route stage's violations
+
+Its detailed route stopped twice on DRT-1231, each time on one pin
+without an access point on a net it had not touched: the scan enable pin
+of ``u_update_engine.g_slice[4].record[0][95]`` (net
+``scan_en_tree_1_234``), then that of ``u_egress.g_entry[12].entry[222]``
+(``scan_en_tree_1_616``). Each time the stage took that net's wires off
+and started the route again. At the time of this record it was in its
+third attempt, with no ``eco.odb`` yet. These figures come from
+estimates, not from extracted wires.
+
 Not done
 --------
 
