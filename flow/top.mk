@@ -42,7 +42,7 @@ $(TOP)/route.spef $(TOP)/reports/route_drc.rpt: $(TOP)/route.odb
 
 # repair on the extracted wires, with a detailed route of the changed nets,
 # which gives the final database, DEF, netlist and parasitics
-$(eval $(call openroad_stage,tre_top,eco,flow/top/eco.tcl,$(TOP_TIMING) $(TOP)/route.odb $(TOP)/route.spef $(TOP)/reports/route_drc.rpt))
+$(eval $(call openroad_stage,tre_top,eco,flow/top/eco.tcl,flow/eco_steps.tcl flow/eco_checks.tcl $(TOP_TIMING) $(TOP)/route.odb $(TOP)/route.spef $(TOP)/reports/route_drc.rpt))
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/eco.odb
 	@test -f $@
 

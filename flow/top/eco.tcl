@@ -3,6 +3,10 @@
 set stage_name eco
 source flow/common.tcl
 source flow/top/settings.tcl
+# The shared ECO steps first: the top's corner procs then replace their
+# one-mode report_corners with the top's own.
+source flow/eco_steps.tcl
+source flow/eco_checks.tcl
 source flow/top/corners.tcl
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -26,71 +30,11 @@ read_mode func
 report_corners "routed" func
 puts "eco: routed, [sta::max_slew_violation_count] pins over the slew limit"
 
-# Note each net's pins and where they lie, to find the nets that repair
-# and legalization touch.
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set entry {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend entry [$inst getName]/[[$iterm getMTerm] getName] {*}[$inst getLocation] [[$inst getMaster] getName]
-    }
-    dict set pins [$net getName] [lsort $entry]
-  }
-  return $pins
-}
-
-# Find the nets that a router message names, by net, pin or instance.
-proc named_nets {text} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach word [regexp -all -inline {[^\s(),:;'"]+} $text] {
-    set net [$block findNet $word]
-    if {$net ne "NULL"} {
-      lappend nets $net
-      continue
-    }
-    set iterm [$block findITerm $word]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-      continue
-    }
-    set inst [$block findInst $word]
-    if {$inst ne "NULL"} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-          lappend nets [$iterm getNet]
-        }
-      }
-    }
-  }
-  return [lsort -unique $nets]
-}
-
 # take out the fill, and hold the tree buffers
 remove_fillers
 set before [net_pins]
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set tree_cells {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      [$iterm getInst] setDoNotTouch 1
-      lappend tree_cells [$iterm getInst]
-    }
-  }
-}
-puts "eco: [llength $tree_cells] tree buffers held"
+set masters [hold_tree]
+puts "eco: [llength $::tree_cells] tree buffers held"
 
 # Repair slew with margin, since the new wires of buffered nets are only
 # estimated here. Setup aims at the slice's routed-repair margin, since the
@@ -122,39 +66,12 @@ repair_hold_both_modes read_mode
 report_corners "repaired" func
 puts "eco: repaired, [sta::max_slew_violation_count] pins over the slew limit"
 
-# Legalize only new and resized cells; the others are locked, so that
-# their wires stay.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement $hold_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach inst $tree_cells {
-  $inst setDoNotTouch 0
-}
-check_placement
+# Legalize only new and resized cells; the others keep their place and wires.
+legalize_changed $masters
 
 # take the wires off the nets whose pins changed or moved, and route them globally
 set after [net_pins]
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
+set rerouted [take_off_changed $before $after]
 # The route stage stops after a fixed number of passes: take the wires
 # off the nets that its violations name too.
 set handle [open $report_dir/route_drc.rpt]
@@ -174,6 +91,8 @@ foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets to route again, [llength [lsort -unique $offending]] of them named by the route stage's violations"
 global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/eco_congestion.rpt
+guide_bare_nets $report_dir/eco_congestion_bare.rpt
+keep_unrouted_guides
 
 # fill
 filler_placement $fill_cells
@@ -181,33 +100,13 @@ check_placement
 global_connect
 check_supply
 
-# Route the changed nets in detail. The router can stop on a pin of an
-# untouched net that has no access point left (DRT-1231); the wires of the
-# nets it names are then taken off too, and it runs again.
-set route_attempts 4
-set detail_route_iterations 19
-for {set attempt 1} {1} {incr attempt} {
-  puts "eco: detailed route, attempt $attempt, on $threads threads"
-  set log ""
-  if {![catch {tee -variable log [list detailed_route -droute_end_iter $detail_route_iterations -output_drc $report_dir/eco_drc.rpt -verbose 1]} message]} {
-    break
-  }
-  set lines [regexp -all -inline -line {^.*DRT-1231.*$} $log]
-  set nets [named_nets [join $lines \n]]
-  if {![llength $lines] || ![llength $nets] || $attempt == $route_attempts} {
-    error "eco: detailed route failed on attempt $attempt ($message): [join $lines {; }]"
-  }
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: DRT-1231 on [llength $nets] nets, first [[lindex $nets 0] getName], their wires taken off"
-}
-set handle [open $report_dir/eco_drc.rpt]
-set violations [regexp -all {violation type:} [read $handle]]
-close $handle
+# Route the changed nets in detail. The router can stop on a pin that has
+# no access point (DRT-1231), on a net that the repair did not touch (three
+# times in run top-r11); the wires of every net of that pin's cell then
+# come off, those nets get their kept guides back, and it runs again.
+set violations [route_changed $report_dir/eco_drc.rpt 8 2]
 puts "eco: $violations router violations"
+check_routed $build_dir/eco_open.odb
 check_placement
 global_connect
 check_supply
