@@ -27,10 +27,11 @@ proc bare_nets {} {
 
 # The detailed router leaves a net without wires and without a guide
 # alone and reports no violation for it (run kit-eco-4: the four nets of a
-# flop sized up for slew). Once the incremental global route has ended,
-# such nets are disconnected from one pin and connected again inside a
-# second incremental global route, which gives them their guides. A net
-# still bare after that stops the stage.
+# flop sized up for slew, which the incremental global route left without
+# guides; why it did was not found). A plain global route after the
+# incremental one routes only the nets that have no wires, and gives
+# these their guides (tried on that run's first-round database: 5 bare
+# nets, 5 routed). A net still bare after that stops the stage.
 proc guide_bare_nets {report} {
   set bare [bare_nets]
   if {![llength $bare]} {
@@ -38,16 +39,7 @@ proc guide_bare_nets {report} {
     return 0
   }
   puts "$::stage_name: [llength $bare] nets with pins have neither wires nor a guide, first [[lindex $bare 0] getName]; routed globally again"
-  global_route -start_incremental
-  foreach net $bare {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} {
-      error "$::stage_name: bare net [$net getName] has no instance pin to reconnect"
-    }
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental -resistance_aware -congestion_report_file $report
+  global_route -resistance_aware -congestion_report_file $report
   set still [bare_nets]
   if {[llength $still]} {
     error "$::stage_name: [llength $still] nets with pins still have neither wires nor a guide: [lmap net [lrange $still 0 9] {$net getName}]"
