@@ -44,7 +44,7 @@ $(2)/frozen.spef: $(2)/frozen.odb
 # The first round repairs on the frozen wires and the estimates of the
 # nets it changes. The second repairs what the extracted wires of the
 # first still miss.
-$(2)/eco1.sha: flow/eco_kit/eco.tcl flow/route_reports.tcl $(FLOW) $(KIT)/kit.tcl constraints/$(1).sdc $(2)/frozen.odb $(2)/frozen.spef $(4) FORCE
+$(2)/eco1.sha: flow/eco_kit/eco.tcl flow/eco_steps.tcl flow/eco_checks.tcl flow/route_reports.tcl $(FLOW) $(KIT)/kit.tcl constraints/$(1).sdc $(2)/frozen.odb $(2)/frozen.spef $(4) FORCE
 	$$(stamp)
 $(2)/eco1.odb: private TIME_FORMAT = kit_eco: %e s, %M KB peak
 $(2)/eco1.odb: $(2)/eco1.sha
@@ -55,7 +55,7 @@ $(2)/eco1.odb: $(2)/eco1.sha
 $(2)/eco1.spef: $(2)/eco1.odb
 	@test -f $$@
 
-$(2)/eco2.sha: flow/eco_kit/eco.tcl flow/route_reports.tcl $(FLOW) $(KIT)/kit.tcl constraints/$(1).sdc $(2)/eco1.odb $(2)/eco1.spef $(4) FORCE
+$(2)/eco2.sha: flow/eco_kit/eco.tcl flow/eco_steps.tcl flow/eco_checks.tcl flow/route_reports.tcl $(FLOW) $(KIT)/kit.tcl constraints/$(1).sdc $(2)/eco1.odb $(2)/eco1.spef $(4) FORCE
 	$$(stamp)
 $(2)/final.odb: private TIME_FORMAT = kit_eco: %e s, %M KB peak
 $(2)/final.odb: $(2)/eco2.sha

@@ -4,6 +4,7 @@ set stage_name kit_eco
 source flow/common.tcl
 source $::env(KIT_DIR)/kit.tcl
 source flow/eco_steps.tcl
+source flow/eco_checks.tcl
 
 # A round starts from the frozen copy or from the round before it.
 set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "frozen"}]
@@ -99,43 +100,12 @@ foreach inst $barred {
   }
 }
 
-# Note each net's pins and where they lie, to find the nets that the
-# swaps, repair and legalization touch.
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set entry {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend entry [$inst getName]/[[$iterm getMTerm] getName] {*}[$inst getLocation] [[$inst getMaster] getName]
-    }
-    dict set pins [$net getName] [lsort $entry]
-  }
-  return $pins
-}
-
-# take out the fill, and hold the tree buffers
+# take out the fill, note each net's pins and where they lie, to find the
+# nets that the swaps, repair and legalization touch, and hold the tree
+# buffers
 remove_fillers
 set before [net_pins]
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set tree_cells {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      [$iterm getInst] setDoNotTouch 1
-      lappend tree_cells [$iterm getInst]
-    }
-  }
-}
+set masters [hold_tree]
 
 # swap the cells whose twin is drawn otherwise
 set redrawn 0
@@ -171,41 +141,14 @@ read_constraints func
 repair_timing -setup -setup_margin $setup_margin -max_passes 10
 print_slack "repaired"
 
-# Legalize only new and resized cells; the others are locked, so that
-# their wires stay.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement $hold_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach inst $tree_cells {
-  $inst setDoNotTouch 0
-}
-check_placement
-
-# take the wires off every net whose pins changed or moved
-set after [net_pins]
-set touched 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr touched
-}
+# Legalize only new and resized cells; the others keep their place and
+# wires. Then take the wires off every net whose pins changed or moved.
+legalize_changed $masters
+set touched [take_off_changed $before [net_pins]]
 puts "kit_eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $touched nets touched"
 global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/kit_eco_congestion.rpt
+guide_bare_nets $report_dir/kit_eco_congestion_bare.rpt
+keep_unrouted_guides
 
 # fill the rows
 filler_placement $fill_cells
@@ -215,47 +158,21 @@ check_supply
 
 # Route the touched nets in detail. Where the router finds a pin without
 # an access point (DRT-1231), often on a net that the ECO left alone, the
-# wires of that pin's net come off too and the route starts again.
-# A round that changed no net keeps the route of the round before it,
-# whose violations stand.
-set route_attempts 4
-set attempt 1
+# wires of the nets of that pin's cell come off too and the route starts
+# again. A round that changed no net keeps the route of the round before
+# it, whose violations stand.
 set kept_report $build_dir/reports/$start/kit_eco_drc.rpt
 if {$touched == 0 && [file exists $kept_report]} {
   file copy -force $kept_report $report_dir/kit_eco_drc.rpt
-  set attempt 0
-  puts "kit_eco: no net changed, the route of $start stands"
-}
-while {$attempt > 0 && [catch {tee -file $report_dir/kit_eco_route_$attempt.log \
-    "detailed_route -output_drc $report_dir/kit_eco_drc.rpt -verbose 1"} message]} {
-  set handle [open $report_dir/kit_eco_route_$attempt.log]
-  set pins [regexp -all -inline -line {DRT-1231\]\s+Pin\s+(\S+)\s+does not have access point} [read $handle]]
+  set handle [open $report_dir/kit_eco_drc.rpt]
+  set violations [regexp -all {violation type:} [read $handle]]
   close $handle
-  if {![llength $pins] || $attempt >= $route_attempts} {
-    error "kit_eco: detailed route attempt $attempt failed: $message"
-  }
-  foreach {- pin} $pins {
-    set split [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "kit_eco: DRT-1231 names $pin, which is not in the block"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "kit_eco: took the wires off [$net getName] for $pin"
-  }
-  incr attempt
+  puts "kit_eco: no net changed, the route of $start stands"
+} else {
+  set violations [route_changed $report_dir/kit_eco_drc.rpt 4 2]
 }
-set handle [open $report_dir/kit_eco_drc.rpt]
-set violations [regexp -all {violation type:} [read $handle]]
-close $handle
-puts "kit_eco: $violations router violations after $attempt detailed route runs"
+puts "kit_eco: $violations router violations"
+check_routed $build_dir/${result}_open.odb
 check_placement
 global_connect
 check_supply
