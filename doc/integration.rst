@@ -169,9 +169,16 @@ copy with the release's rules, counts and swaps the barred cells in place,
 and repairs slew, setup at SS and hold at SS and FF in both modes, with
 every barred cell kept out of repair. It then routes again only the nets
 whose pins were changed or moved. A second round repeats the repair and
-the route on the first round's extracted wires. When the router finds a pin without an
-access point (DRT-1231), the wires of that pin's net come off too and the
-route starts again. The stage fills the rows, writes the database, DEF and
+the route on the first round's extracted wires. Only the nets without wires keep their
+guides, so the router holds every other wire. A net with pins that the
+incremental global route leaves with neither wires nor a guide is then
+routed globally on its own (four such nets were left open in run
+kit-eco-4). When the router finds a pin without an access point
+(DRT-1231), the wires of every net of that pin's cell come off, those
+nets get their set-aside guides back, and the route starts again; a
+violation against a held wire does the same for the nets that it names,
+for at most two rounds. A net with pins left without a wire stops the
+round. The stage fills the rows, writes the database, DEF and
 netlist, one SPEF per corner with the release's rules, the GDS, and the
 slice's views. ``make top-kit-eco`` does the same for the top on the ECO
 slice's own views and GDS, so the slice's ECO must come first.
