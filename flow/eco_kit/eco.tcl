@@ -156,6 +156,23 @@ check_placement
 global_connect
 check_supply
 
+# The frozen copy carries no guides, so a net that must lose its wires
+# later may have none kept (run kit-eco-5: a clock net that a router
+# violation named). Such nets get a global route of their own; the others
+# get their kept guides back. The ECO checks' route call uses this in place
+# of their own reguide.
+rename reguide reguide_kept
+proc reguide {nets} {
+  set kept {}
+  foreach net $nets {
+    if {[dict exists $::saved_guides [$net getName]]} {
+      lappend kept $net
+    }
+  }
+  reguide_kept $kept
+  guide_bare_nets $::report_dir/kit_eco_congestion_bare.rpt
+}
+
 # Route the touched nets in detail. Where the router finds a pin without
 # an access point (DRT-1231), often on a net that the ECO left alone, the
 # wires of the nets of that pin's cell come off too and the route starts
