@@ -119,7 +119,7 @@ Stage's end::
   at 586.5 ps, then ``_61629_/B`` and ``_61643_/B`` at 420 ps.
 - The chain then started the routed repair (``make top-eco``).
 
-Routed repair, in progress
+Routed repair, first start
 --------------------------
 
 The routed repair (``make NUM_THREADS=14 top-eco``) read ``route.odb``
@@ -134,14 +134,69 @@ and its SPEF. On the repair's own estimates for the changed nets::
     eco: repaired, 4 pins over the slew limit
     eco: 746 cells added, 2157 nets to route again, 4 of them named by the route stage's violations
 
-Its detailed route stopped twice on DRT-1231, each time on one pin
-without an access point on a net it had not touched: the scan enable pin
-of ``u_update_engine.g_slice[4].record[0][95]`` (net
-``scan_en_tree_1_234``), then that of ``u_egress.g_entry[12].entry[222]``
-(``scan_en_tree_1_616``). Each time the stage took that net's wires off
-and started the route again. At the time of this record it was in its
-third attempt, with no ``eco.odb`` yet. These figures come from
-estimates, not from extracted wires.
+Every net kept its guide from the route stage (762,394 guides), so the
+router took every net again (track assignment of 352,522 vertical
+wires, as in a full route). Its detailed route stopped three times on
+DRT-1231, each time in its first pass on a pin without an access point,
+on a net it had not touched: the scan enable pins of
+``u_update_engine.g_slice[4].record[0][95]`` (net ``scan_en_tree_1_234``),
+``u_egress.g_entry[12].entry[222]`` (``scan_en_tree_1_616``) and
+``u_egress.g_entry[6].entry[279]`` (``scan_en_tree_1_622``). Each time the
+stage took that net's wires off and started again. The stage was
+stopped in its fourth start. Each start spent about 5 minutes in pin
+access.
+
+Routed repair, second start (commits a209b81 and 1c0aef3)
+---------------------------------------------------------
+
+The stage was changed to route as the slice's mend does: only the nets
+without wires keep their guides, the others' guides are set aside, a
+DRT-1231 makes every net of the pin's cell lose its wires and get its
+guide back, for at most eight starts, a net with pins but neither wires
+nor a guide gets a global route of its own, and a net left without a
+wire stops the stage. ``make NUM_THREADS=10 top-eco`` repeated the
+repair with the same figures as above, then::
+
+    eco: 746 cells added, 2157 nets to route again, 4 of them named by the route stage's violations
+    eco: every net with pins has wires or a guide
+    eco: 2158 nets to route in detail
+
+The router took 32,039 guides. It stopped on DRT-1231 five times, on the
+same three pins as the first start and then on two more. Whether the
+repair had changed the nets of those pins was not read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - pin without an access point
+     - where the router stopped
+   * - 1
+     - ``u_update_engine.g_slice[4].record[0][95]/SE``
+     - first pass, about 10%
+   * - 2
+     - ``u_egress.g_entry[12].entry[222]/SE``
+     - first pass, 20 to 30%
+   * - 3
+     - ``u_egress.g_entry[6].entry[279]/SE``
+     - first pass, 40 to 50%
+   * - 4
+     - ``u_egress.g_entry[11].entry[120]/D``
+     - first pass, 70 to 80%
+   * - 5
+     - ``u_merge.column_data[2][90]/D``
+     - second pass, after a first pass that ended at 17,075 violations
+
+In route.odb each of those pins has one preferred access point, as do
+all 254,188 signal pins of the standard cells (read with a script on
+route.odb). The violation counts that the router printed grew from start
+to start (405 at 10% of the first pass in the first start, 5,159 in the
+fourth, 10,017 in the fifth), so each start in one session seems to begin
+with the markers of the one before; the 17,075 of the fifth start's
+first pass are not the violations of one route. The stage was stopped in
+its sixth start, 3 h 10 min after it began, since it was not converging
+and a sign-off of the top could no longer run in the time left. No
+``eco.odb`` was written.
 
 Not done
 --------
