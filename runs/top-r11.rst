@@ -198,6 +198,34 @@ its sixth start, 3 h 10 min after it began, since it was not converging
 and a sign-off of the top could no longer run in the time left. No
 ``eco.odb`` was written.
 
+Trials on the DRT-1231 stops
+----------------------------
+
+Two trial scripts, not stages of the flow, ran beside the kit ECO on ten
+threads:
+
+- A copy of the routed repair with a free site on each side of the 1,012
+  new or resized cells in the legalization (``set_placement_padding``),
+  to test whether a new neighbour takes the access points of an untouched
+  cell. Around the five flops that stopped the router, within 0.3 um of
+  them in the same row, only old cells stood after the legalization. The
+  router stopped at the same first pin,
+  ``u_update_engine.g_slice[4].record[0][95]/SE``, and the trial was
+  stopped there. A new neighbour is not the cause.
+- A script that read ``route.odb`` as it is, took the wires off one net
+  only (``scan_en_tree_1_234``, the net of that first pin), set aside the
+  guides of every other net and ran ``detailed_route``. It passed that
+  net's pins, and stopped on DRT-1231 at
+  ``u_egress.g_entry[12].entry[222]/SE``, a pin of a net
+  (``scan_en_tree_1_616``) whose wires it had kept and which it was not
+  routing.
+
+So the router, started again on the routed top, stops at these pins
+whatever the repair changed, while the route stage that drew them met no
+such stop. The repair's wires can only be routed once that is solved;
+its cause was not found. The routed top's figures (above) are the last
+of this run.
+
 Not done
 --------
 
@@ -205,3 +233,5 @@ Not done
   figures of record are still those of sign-off run signoff-top-2 on run
   top-r3.
 - The cause of the repair stage's slow hold repair was not found.
+- The cause of the router's DRT-1231 stops on the routed top was not
+  found (see the trials above).

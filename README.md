@@ -37,11 +37,16 @@ again on slice-r15's views: its repair stage ended at setup -9.9 ps at SS
 and hold -7.3 ps at FF on its second global route, and its detailed route
 (at most six passes) reached 2 router violations. Routed and extracted,
 it reads setup -44.7 ps at SS on the update engine's queues, hold
--11.2 ps at FF and 78 slew pins; its routed repair, GDS and sign-off have
-not run yet (`runs/top-r11.rst`). The slice's kit-update ECO on
-slice-r15 (run kit-eco-4) met setup (+10.6 ps at SS), hold (+5.0 ps at
-FF) and slew on the release's wires, but its sign-off failed on four nets
-that the ECO left without wires (`runs/kit-eco-4.rst`).
+-11.2 ps at FF and 78 slew pins. Its routed repair met setup (+50.2 ps)
+and hold (+5.0 ps at FF) on its estimates, but the detailed route of the
+changed nets stopped on pins without an access point (DRT-1231) at five
+untouched flops, one after the other, and did not converge; there is no
+repaired top, GDS or sign-off of it (`runs/top-r11.rst`). The slice's
+kit-update ECO on slice-r15 (run kit-eco-4) met setup (+10.6 ps at SS),
+hold (+5.0 ps at FF) and slew on the release's wires, but its sign-off
+failed on four nets that the ECO left without wires
+(`runs/kit-eco-4.rst`); run kit-eco-5 repeats it with those nets routed
+(`runs/kit-eco-5.rst`).
 `make signoff` has not been run from a clean checkout. What is open is listed below and in `signoff/pending`.
 
 ## RTL freeze
@@ -179,6 +184,14 @@ timing figures are estimates.
   global route (setup -8.8 ps, TNS -52.2 ps at SS), and its repair stage's
   opening route gave the same figures; it was stopped in its hold repair,
   before the second global route (runs/top-r9.rst).
+- The top's routed repair cannot route on run top-r11's routed top: a
+  detailed route started again on it stops on pins without an access
+  point (DRT-1231) at untouched flops, five in a row in one run, each
+  start costing 10 to 25 minutes. A trial that took the wires off one net
+  of `route.odb` and changed nothing else stopped the same way on a pin of
+  a net it kept, and a trial with free sites beside every new cell
+  stopped on the same first pin, so neither the repair's changes nor new
+  neighbours cause it. The cause was not found (runs/top-r11.rst).
 - Run top-r5 took the top through the closure flow on the slice-r6 views.
   Routed clean, sign-off's timing groups read setup -13.1 ps and hold
   -29.4 ps at SS (functional scan misses gone, routing clean), but the
