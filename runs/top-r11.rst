@@ -220,6 +220,11 @@ threads:
   (``scan_en_tree_1_616``) whose wires it had kept and which it was not
   routing.
 
+- The same script with ``detailed_route -no_pin_access``, which takes
+  the access points stored in ``route.odb`` (each of these pins has one
+  preferred access point there), stopped on the same pin of
+  ``scan_en_tree_1_616``.
+
 So the router, started again on the routed top, stops at these pins
 whatever the repair changed, while the route stage that drew them met no
 such stop. The repair's wires can only be routed once that is solved;
