@@ -76,4 +76,40 @@ Then::
 
 The first violation round went from 30 violations after its first pass
 to 4 after its seventh, and stayed at 4 to its nineteenth. The second
-round took the wires off the 4 nets that those name.
+round took the wires off the 6 nets that those name and went from 80
+after its first pass to 4 after its sixth, and stayed at 4. The round
+ended with every net with pins wired (11,884 s for the round, 14.2 GB)::
+
+    kit_eco: 4 router violations
+    kit_eco: every net with pins has wires
+    reports: kit_eco_eco1 func SS: setup WNS 10.9 ps, TNS 0.0 ps, hold WNS 18.2 ps, TNS 0.0 ps
+    reports: kit_eco_eco1 func FF: setup WNS 230.2 ps, TNS 0.0 ps, hold WNS 5.0 ps, TNS 0.0 ps
+    reports: kit_eco_eco1 shift SS: setup WNS 8740.9 ps, TNS 0.0 ps, hold WNS 18.2 ps, TNS 0.0 ps
+    reports: kit_eco_eco1 shift FF: setup WNS 8960.2 ps, TNS 0.0 ps, hold WNS 5.0 ps, TNS 0.0 ps
+    reports: kit_eco_eco1 4 router violations
+    reports: kit_eco_eco1 31347 cells, 1080 clock buffers, 4244 hold buffers, 27367 fill, cell area 5122 um2, 73.5% of the rows
+
+The four violations are shorts on M2 and M3 within 3 um of (26.5, 152.5)
+um, between ``_05795_`` and three nets (among them the clock net
+``clknet_3_7_0_u_template_table.g_stage[1].u_stage_gate.gated_clk``)
+and between ``net7506`` and ``net12077``. kit-eco-4's route reached 0
+violations but left the five bare nets without wires; here those five
+are routed too. In both runs the router held every wire that it was not
+routing (the frozen copy has no guides), and here the rounds moved the
+shorts about the same spot: 2, then 4, then 4.
+
+Second round and sign-off
+-------------------------
+
+The second round (``ECO_START=eco1``) was running when this was
+written. Its views and sign-off run had not run, so the ECO's figures
+of record are still those of sign-off run signoff-slice-eco-2 on run
+kit-eco-4.
+
+Not done
+--------
+
+- A route of the ECO's changed nets that reaches 0 violations while the
+  router holds the other wires; the nets whose wires cross the shorts'
+  spot were not routed with them.
+- The second round, the views and the sign-off of this run.

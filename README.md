@@ -45,8 +45,11 @@ repaired top, GDS or sign-off of it (`runs/top-r11.rst`). The slice's
 kit-update ECO on slice-r15 (run kit-eco-4) met setup (+10.6 ps at SS),
 hold (+5.0 ps at FF) and slew on the release's wires, but its sign-off
 failed on four nets that the ECO left without wires
-(`runs/kit-eco-4.rst`); run kit-eco-5 repeats it with those nets routed
-(`runs/kit-eco-5.rst`).
+(`runs/kit-eco-4.rst`). Run kit-eco-5 repeats it with those nets routed:
+its first round wired every net and kept setup +10.9 ps at SS and hold
++5.0 ps at FF, but left 4 router shorts around one spot, which two
+violation rounds did not clear; its second round and sign-off have not
+run (`runs/kit-eco-5.rst`).
 `make signoff` has not been run from a clean checkout. What is open is listed below and in `signoff/pending`.
 
 ## RTL freeze
