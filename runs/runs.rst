@@ -512,7 +512,7 @@ without taps and macros.
      - kit-eco-3.rst
    * - top-r11
      - top
-     - the top again from its floorplan on slice-r15's views; repair stage, detailed route capped at six passes, routed to 2 violations
+     - the top again from its floorplan on slice-r15's views; repair stage, detailed route capped at six passes, routed to 2 violations; its routed repair's route stopped on DRT-1231 at five untouched flops and did not converge
      - -44.7 ps routed (-9.9 ps after repair)
      - -4.0 ns routed
      - -11.2 ps (FF, routed)
@@ -530,3 +530,13 @@ without taps and macros.
      - 0 (router); 4 nets open
      - 5,122 um2
      - kit-eco-4.rst
+   * - kit-eco-5
+     - slice
+     - kit-update ECO on slice-r15 with bare nets routed and open nets checked; first round wired every net, 4 router shorts left after two violation rounds; second round and sign-off not run
+     - +10.9 ps
+     - 0.0 ps
+     - +5.0 ps (FF)
+     -
+     - 4 (router)
+     - 5,122 um2
+     - kit-eco-5.rst
