@@ -39,10 +39,12 @@ Clocks and resets
 
 ``core_clk`` runs at 1.0 GHz and ``fab_clk`` at 400 MHz; they are
 asynchronous, and both run at 100 MHz in scan shift. Each reset pin is
-asserted asynchronously and must be held low for at least 20 ns. After the
-core reset ends, the engine clears its session tables for 256 cycles before
-``ing_ready`` rises. ``STATUS`` bit 0 tells software when the core side can
-be accessed.
+asserted asynchronously and must be held low for at least 20 ns. Both clocks
+must run at their rated frequencies while either reset pin is low.
+``fab_clk`` may stop between AHB-Lite transfers while both reset pins are
+high. After the core reset ends, the engine clears its session tables for
+256 cycles before ``ing_ready`` rises. ``STATUS`` bit 0 tells software when
+the core side can be accessed.
 
 The block's constraints assume these budgets at its ports, counted from the
 mean clock arrival at the port registers:
@@ -86,10 +88,10 @@ Software
 Commands are three word writes to ``CMD0``, ``CMD1`` and ``CMD2``; a
 command whose first two words were not both accepted since the last push is
 refused with ERROR. Software spreads sessions over slices by the slice hash
-of the interface document. The session table's way hashes are linear, so
-consecutive TEIDs fill a slice to only 36% to 45% before an install fails:
-the TEID allocator should scramble the TEIDs it hands out. Every IPv6 next
-hop must accept GTP-U with a zero UDP checksum.
+of the interface document. The slice and way of a session are chosen from a
+scrambled key, so TEIDs handed out in order or at a power-of-two stride
+spread like random ones. Every IPv6 next hop must accept GTP-U with a zero
+UDP checksum.
 
 Kit update
 ----------

@@ -86,7 +86,8 @@ clocks are asynchronous.
      - write when high
    * - ``ahb_hsize[2:0]``
      - in
-     - transfer size; every access is taken as a 32-bit word access
+     - transfer size. Every access is taken as a 32-bit word access, and
+       ``ahb_haddr[1:0]`` is ignored.
    * - ``ahb_hwdata[31:0]``
      - in
      - write data
@@ -124,8 +125,9 @@ Ingress
 
 A header is exactly two beats. A beat is taken at a rising edge of
 ``core_clk`` where ``ing_valid`` and ``ing_ready`` are both high. The source
-may hold ``ing_valid`` low between any two beats. The engine accepts one
-beat in every cycle, so the full rate is one header every two cycles.
+may hold ``ing_valid`` low between any two beats, and may withdraw or change
+a beat until it is taken. The engine accepts one beat in every cycle, so the
+full rate is one header every two cycles.
 
 Beats are paired by count from reset: the first beat taken after reset is a
 first beat, the next a second beat, and so on. ``ing_last`` must be low on a
@@ -218,7 +220,9 @@ leaves at a rising edge where ``egr_valid`` and ``egr_ready`` are both high.
 stays on the port, unchanged, until it is taken.
 
 The egress buffer holds 13 headers. With the buffer empty and ``egr_ready``
-high, a header passes through the buffer in one cycle.
+high, a header passes through the buffer in one cycle. While ``egr_ready`` is
+low, the engine takes headers until 13 are inside it, and then holds
+``ing_ready`` low.
 
 Egress metadata
 ~~~~~~~~~~~~~~~
@@ -418,7 +422,10 @@ writes, with an OKAY response. Writes to read-only registers are ignored.
      - fabric
      - bit 0 core running (core reset released, as seen in the fabric
        domain), bit 1 table clear done in every slice, bit 2 command FIFO
-       full (it follows a push one cycle late)
+       full. A read whose address phase is sampled at the fifth ``fab_clk``
+       edge after ``core_rst_n`` rises, or later, shows bit 0 set. A read
+       whose address phase is sampled one ``fab_clk`` cycle or more after a
+       push shows that push in bit 2.
    * - 0x010
      - ``CMD0``
      - WO
@@ -478,11 +485,12 @@ Commands
 ~~~~~~~~
 
 A command is three 32-bit words written to ``CMD0``, ``CMD1`` and ``CMD2``.
-The write to ``CMD2`` pushes the command. The words can be written in any
-order, but each of ``CMD0`` and ``CMD1`` must have been written, with an
-OKAY response, since the last push. Otherwise the write to ``CMD2`` gets an
-ERROR response and nothing is pushed. A push, an ERROR response to any
-command word, and either reset clear the record of written words.
+The write to ``CMD2`` pushes the command, at the ``fab_clk`` edge that ends
+its data phase. The words can be written in any order, but each of ``CMD0``
+and ``CMD1`` must have been written, with an OKAY response, since the last
+push. Otherwise the write to ``CMD2`` gets an ERROR response and nothing is
+pushed. A push, an ERROR response to any command word, and either reset
+clear the record of written words.
 
 .. list-table::
    :header-rows: 1
@@ -566,8 +574,9 @@ a result:
 
 Each slice finishes a command within 64 core cycles of taking it, and
 commands of one slice take effect in push order. Commands are taken from the
-command FIFO in push order and queued per slice, so a slow slice does not
-hold back the others.
+command FIFO in push order and queued per slice. A slice holds two commands,
+and the engine queues two more for it. A command for a slice whose queue in
+the engine is full waits, and holds back every command pushed after it.
 
 Templates
 ~~~~~~~~~
@@ -646,10 +655,16 @@ Requests that meet
      - they take effect in push order
    * - a command and headers of its session
      - every header sees the session either wholly before or wholly after
-       the command: the old outgoing TEID, template, QFI and epoch, or all
-       the new ones; which headers fall before is free for headers that
-       reach the slice within 64 cycles of the push, counted from the end of
-       the previous command's window when commands queue for one slice
+       the command, with the old outgoing TEID, template, QFI and epoch or
+       all the new ones. Which headers fall before is free only for the
+       headers of the command's window, whose second beat is taken at
+       ingress from 16 core cycles before the push until 64 core cycles
+       after it. When commands queue for one slice, or when the command was
+       pushed behind a command that waited for room in its slice's queue,
+       the 64 cycles count from the end of the previous command's window. A
+       command pushed during the table clear takes effect after it, and its
+       window runs from the rise of ``ing_ready`` until 64 core cycles
+       later.
    * - headers of one session back to back
      - consecutive sequence numbers, in egress order, whatever commands run
    * - a relocation or a move and headers of the session
@@ -662,6 +677,9 @@ Requests that meet
      - each header sees the whole old template or the whole new one
    * - ``COMMIT_SOURCE`` and headers
      - each header sees both old source addresses or both new ones
+   * - several commands and a header
+     - each header sees the session, its template and the source addresses
+       as they stand after the same command
    * - a counter read and a count
      - the read returns the value at some cycle during the access
    * - AHB writes to one command word
@@ -675,17 +693,21 @@ Resets
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own clock domain. Each is also synchronized into the
 other domain. Each reset pin must be held low for at least 20 ns, so that
-both domains see it.
+both domains see it. Both clocks must run at their rated frequencies while
+either reset pin is low. ``fab_clk`` may stop between AHB-Lite transfers
+while both reset pins are high.
 
 A core reset alone: the core domain stops, and every header inside the
 engine is lost. ``ing_ready`` and ``egr_valid`` go low. Counters, the
 failure log, the per-slice command queues and the command FIFO are cleared.
 After the release, every slice clears its session table, which takes 256
-cycles; then ``ing_ready`` rises. ``STATUS`` bit 0 falls within three ``fab_clk`` edges of
-``core_rst_n`` falling. From then until the fabric domain sees the release,
+cycles; then ``ing_ready`` rises. A ``STATUS`` read whose address phase is
+sampled at the fourth ``fab_clk`` edge after ``core_rst_n`` falls, or later,
+shows bit 0 clear. From then until the fabric domain sees the release,
 accesses to core-side registers and to the command window get ERROR, and a
-core-side read that was waiting ends with ERROR. Fabric registers answer as
-usual.
+core-side read that was waiting ends with ERROR. A push that is waiting when
+the core enters reset ends with OKAY or ERROR, and its command is lost.
+Fabric registers answer as usual.
 
 A fabric reset alone: the AHB port and the command FIFO are reset, and
 commands in the FIFO or half written are lost. Commands already taken into
@@ -786,7 +808,8 @@ Figures of the workload
 ``latency_cycles``
    core cycles from the edge that takes a header's first beat at ingress to
    the first edge at which its first beat is offered at egress, for a header
-   that meets no other traffic.
+   alone in the engine, with its second beat taken in the next cycle and
+   ``egr_ready`` high. Commands do not delay headers.
 
 ``update_cycles_per_slice``
    the window's core cycles, times the number of slices, over the number of

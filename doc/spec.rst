@@ -40,11 +40,14 @@ throughput. Eight slices give 8,192 sessions.
      - 26,000
      - 52,000
    * - ``tre_top`` own logic
-     - 16,000 (about 20,000 with the egress buffer)
-     - 32,000
+     - 45,000
+     - 90,000
    * - engine, eight slices
      - 224,000
      -
+
+The top's figures were raised after its first synthesis, because the
+13-header egress buffer and the link registers outgrew the first estimate.
 
 ``NUM_SLICES`` is 8 or 6, whichever brings the engine nearest 224,000
 cells at the first synthesis. The count and the choice are recorded in the
@@ -76,10 +79,10 @@ The slices receive the synchronized core reset through one register per
 slice, as a synchronous input.
 
 Each reset is also synchronized into the other domain. The command FIFO is
-held in reset on each side while either reset is asserted. This is what
-keeps a reset of one domain from replaying or losing half of a command: a
-FIFO whose pointers were reset on one side only would replay old entries
-into the cleared table.
+held in reset on each side while either reset is asserted, because both
+clocks must run during a reset. This is what keeps a reset of one domain
+from replaying or losing half of a command: a FIFO whose pointers were reset
+on one side only would replay old entries into the cleared table.
 
 Core reset alone
    Every header inside the engine is lost. ``ing_ready`` and ``egr_valid``

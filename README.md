@@ -96,7 +96,7 @@ timing figures are estimates.
 | table fill at the first FULL, ordered and strided TEIDs | within 5 points of random TEIDs | 7 of 8 patterns within; consecutive TEIDs from 0x12345678 reach 62.70% against 68.23% (5.53 points) | `make fill-bench`, RTL |
 | line and branch coverage from the bench | at least 90% | top 99.6% of lines, 99.3% of branches; slice 100% and 100% | sign-off coverage check in CI at commit 4c50c78 |
 | cells, slice | 26,000 planned, 52,000 ceiling | 22,632 (synthesis), 24,491 placed (slice-r11); 31,310 routed, with 4,207 hold and 1,080 clock buffers, 5,118 um2 (73.5% of the rows); sign-off counts 21,546 without buffers and ties | slice-r15, signoff-slice-12 |
-| cells, top own logic | 45,000 planned, 90,000 ceiling | 45,700 (synthesis), 48,206 placed | top synthesis and placement on the current RTL (top-r5) |
+| cells, top own logic | 45,000 planned, 90,000 ceiling, raised after the first synthesis because the 13-header egress buffer and the link registers outgrew the first estimate | 45,700 (synthesis), 48,206 placed | top synthesis and placement on the current RTL (top-r5) |
 | cells, engine | 224,000 as placed | 244,134 placed (eight slices of 24,491 and the top's 48,206) | slice-r8, top-r5 |
 | SRAMs | 72 | 72 (nine in each of the eight slices) | slice-r8 |
 
