@@ -41,7 +41,9 @@ clocks are asynchronous.
      - fabric clock for the AHB-Lite port, 400 MHz
    * - ``fab_rst_n``
      - in
-     - fabric reset, active low, asserted asynchronously
+     - fabric reset, active low, asserted asynchronously; it is the
+       ``HRESETn`` of the AHB-Lite port, so a transfer in progress when it
+       falls is abandoned by both ends
    * - ``ing_valid``
      - in
      - ingress beat valid
@@ -134,10 +136,10 @@ first beat, the next a second beat, and so on. ``ing_last`` must be low on a
 first beat and high on a second beat. A header that breaks this rule is
 passed on with the format error flag set.
 
-``ing_ready`` is low while the core domain is in reset, during the table
-clear that follows the core reset (256 cycles), and whenever the egress
-buffer has no room for another header. A beat is never accepted while
-``ing_ready`` is low.
+``ing_ready`` is low while the core domain is in reset, from the moment
+``core_rst_n`` falls, during the table clear that follows the core reset
+(256 cycles), and whenever the egress buffer has no room for another header.
+A beat is never accepted while ``ing_ready`` is low.
 
 Header formats
 ~~~~~~~~~~~~~~
@@ -576,7 +578,11 @@ Each slice finishes a command within 64 core cycles of taking it, and
 commands of one slice take effect in push order. Commands are taken from the
 command FIFO in push order and queued per slice. A slice holds two commands,
 and the engine queues two more for it. A command for a slice whose queue in
-the engine is full waits, and holds back every command pushed after it.
+the engine is full waits, and holds back every command pushed after it. A
+broadcast command (``STAGE``, ``COMMIT_TEMPLATE`` and ``COMMIT_SOURCE``)
+waits until no slice has a command queued or in hand, and holds back the
+commands behind it in the same way. It reaches every slice or none,
+whatever the cycle at which a core reset comes.
 
 Templates
 ~~~~~~~~~
@@ -698,7 +704,8 @@ either reset pin is low. ``fab_clk`` may stop between AHB-Lite transfers
 while both reset pins are high.
 
 A core reset alone: the core domain stops, and every header inside the
-engine is lost. ``ing_ready`` and ``egr_valid`` go low. Counters, the
+engine is lost. ``ing_ready`` and ``egr_valid`` go low as ``core_rst_n``
+falls, so no beat is taken at either port from then on. Counters, the
 failure log, the per-slice command queues and the command FIFO are cleared.
 After the release, every slice clears its session table, which takes 256
 cycles; then ``ing_ready`` rises. A ``STATUS`` read whose address phase is

@@ -6,6 +6,7 @@ module tre_dispatch #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  phase_rst_n,
 
   // beats from the ingress
   input  logic                  in_valid,
@@ -67,15 +68,21 @@ module tre_dispatch #(
       assign teid_in = column_teid[c - 1];
     end
 
-    // Reset each phase so that it toggles in step with the ingress.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         column_valid[c] <= '0;
         column_last[c] <= 1'b0;
-        column_phase[c] <= c % 2 == 0;
       end else begin
         column_valid[c] <= valid_in;
         column_last[c] <= last_in;
+      end
+    end
+
+    // Reset each phase so that it toggles in step with the ingress.
+    always_ff @(posedge clk) begin
+      if (!phase_rst_n) begin
+        column_phase[c] <= c % 2 == 0;
+      end else begin
         column_phase[c] <= phase_in;
       end
     end

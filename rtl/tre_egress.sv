@@ -170,10 +170,12 @@ module tre_egress #(
     end
   end
 
-  assign egr_valid = output_valid;
-  assign egr_data = output_beat.data;
-  assign egr_meta = output_beat.meta;
-  assign egr_last = output_beat.last;
+  // Close the port with the reset itself, which falls at once, since the
+  // output registers keep their beat until the next edge.
+  assign egr_valid = output_valid && rst_n;
+  assign egr_data = rst_n ? output_beat.data : '0;
+  assign egr_meta = rst_n ? output_beat.meta : '0;
+  assign egr_last = output_beat.last && rst_n;
 
   // return the header's credit
   always_ff @(posedge clk) begin

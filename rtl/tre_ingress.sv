@@ -6,6 +6,7 @@ module tre_ingress #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  phase_rst_n,
 
   // ingress port
   input  logic                  ing_valid,
@@ -48,7 +49,11 @@ module tre_ingress #(
   logic  accepted;
   logic  port_valid;
   beat_t port_beat;
+  logic  port_ready;
 
+  // The reset falls at once, while port_ready keeps its value until the next
+  // edge, so the port is closed by the reset itself.
+  assign ing_ready = port_ready && rst_n;
   assign accepted = ing_valid && ing_ready;
 
   always_ff @(posedge clk) begin
@@ -201,10 +206,16 @@ module tre_ingress #(
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_last <= 1'b0;
-      out_phase <= 1'b0;
     end else begin
       out_valid <= pop;
       out_last <= second_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!phase_rst_n) begin
+      out_phase <= 1'b0;
+    end else begin
       out_phase <= !out_phase;
     end
   end
@@ -224,13 +235,13 @@ module tre_ingress #(
   // throttle the port
   logic queue_room;
 
-  assign queue_room = kept + COUNT_W'(port_valid) + COUNT_W'(ing_ready) < COUNT_W'(DEPTH);
+  assign queue_room = kept + COUNT_W'(port_valid) + COUNT_W'(port_ready) < COUNT_W'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ing_ready <= 1'b0;
+      port_ready <= 1'b0;
     end else begin
-      ing_ready <= slices_ready && queue_room && (expect_second_next || credit_next != 0);
+      port_ready <= slices_ready && queue_room && (expect_second_next || credit_next != 0);
     end
   end
 

@@ -68,11 +68,25 @@ module tre_top #(
     .rst_n_sync (fab_rst_sync_n)
   );
 
-  // register the slice reset
-  logic slice_rst_n;
+  // Hold the slices and the slot phases that they follow out of a core
+  // reset for the few cycles in which a broadcast command that reached the
+  // slices is applied, so that a reset never leaves the slices with
+  // different templates or staging registers. The record of sends has no
+  // reset, so that it survives the reset it bridges.
+  logic       upd_broadcast;
+  logic [2:0] broadcast_sent;
+  logic       phase_rst_n;
+  logic       slice_rst_n;
 
   always_ff @(posedge core_clk) begin
-    slice_rst_n <= core_rst_sync_n;
+    broadcast_sent <= {broadcast_sent[1:0], upd_broadcast};
+  end
+
+  assign phase_rst_n = core_rst_sync_n || !scan_mode && (upd_broadcast || broadcast_sent != '0);
+
+  // register the slice reset
+  always_ff @(posedge core_clk) begin
+    slice_rst_n <= phase_rst_n;
   end
 
   // slice links
@@ -130,6 +144,7 @@ module tre_top #(
   ) u_ingress (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .phase_rst_n   (phase_rst_n),
     .ing_valid     (ing_valid),
     .ing_ready     (ing_ready),
     .ing_data      (ing_data),
@@ -151,21 +166,22 @@ module tre_top #(
     .NUM_SLICES (NUM_SLICES),
     .COLUMNS    (COLUMNS)
   ) u_dispatch (
-    .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
-    .in_valid  (ingress_valid),
-    .in_last   (ingress_last),
-    .in_phase  (ingress_phase),
-    .in_data   (ingress_data),
-    .in_meta   (ingress_meta),
-    .in_teid   (ingress_teid),
-    .in_select (ingress_select),
-    .hin_valid (hin_valid),
-    .hin_last  (hin_last),
-    .hin_phase (hin_phase),
-    .hin_data  (hin_data),
-    .hin_meta  (hin_meta),
-    .hin_teid  (hin_teid)
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .phase_rst_n (phase_rst_n),
+    .in_valid    (ingress_valid),
+    .in_last     (ingress_last),
+    .in_phase    (ingress_phase),
+    .in_data     (ingress_data),
+    .in_meta     (ingress_meta),
+    .in_teid     (ingress_teid),
+    .in_select   (ingress_select),
+    .hin_valid   (hin_valid),
+    .hin_last    (hin_last),
+    .hin_phase   (hin_phase),
+    .hin_data    (hin_data),
+    .hin_meta    (hin_meta),
+    .hin_teid    (hin_teid)
   );
 
   // upper row, west to east
@@ -487,6 +503,7 @@ module tre_top #(
     .command_pop   (command_pop),
     .upd_valid     (upd_valid),
     .upd_cmd       (upd_cmd),
+    .upd_broadcast (upd_broadcast),
     .upd_ready     (upd_ready),
     .upd_done      (upd_done),
     .upd_status    (upd_status),

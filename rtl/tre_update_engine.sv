@@ -15,6 +15,7 @@ module tre_update_engine #(
   // slice update ports
   output logic [NUM_SLICES-1:0] upd_valid,
   output logic [95:0]           upd_cmd [NUM_SLICES],
+  output logic                  upd_broadcast,
   input  logic [NUM_SLICES-1:0] upd_ready,
   input  logic [NUM_SLICES-1:0] upd_done,
   input  logic [2:0]            upd_status [NUM_SLICES],
@@ -37,6 +38,7 @@ module tre_update_engine #(
   logic                  decoded_valid;
   logic [95:0]           decoded_command;
   logic [NUM_SLICES-1:0] decoded_targets;
+  logic                  decoded_broadcast;
   logic [3:0]            opcode;
   logic                  broadcast;
   logic                  enqueue;
@@ -58,6 +60,7 @@ module tre_update_engine #(
   always_ff @(posedge clk) begin
     if (command_pop) begin
       decoded_command <= command_data;
+      decoded_broadcast <= broadcast;
       if (broadcast) begin
         decoded_targets <= '1;
       end else begin
@@ -89,8 +92,13 @@ module tre_update_engine #(
 
   // queue commands per slice
   logic [NUM_SLICES-1:0] queue_full;
+  logic [NUM_SLICES-1:0] slice_idle;
 
-  assign enqueue = decoded_valid && (decoded_targets & queue_full) == '0;
+  // A broadcast command waits until no slice has a command queued or in
+  // hand, so that every slice takes it at the same edge and applies it
+  // within the few cycles for which the top holds off the slices' reset.
+  assign enqueue = decoded_valid && (decoded_targets & queue_full) == '0
+                && (!decoded_broadcast || slice_idle == '1);
 
   typedef struct packed {
     logic [15:0] command_upper;
@@ -139,6 +147,7 @@ module tre_update_engine #(
     end
 
     assign upd_cmd[s] = queue[0];
+    assign slice_idle[s] = count == 0 && credit == 2'd2 && ready_q[s];
 
     // record the sent commands
     record_t    record [2];
@@ -171,6 +180,14 @@ module tre_update_engine #(
     assign result_ok[s] = done_q[s] && status_q[s] <= tre_pkg::ST_OK_MOVED;
     assign result_fail[s] = done_q[s] && status_q[s] > tre_pkg::ST_OK_MOVED;
   end
+
+  // flag a broadcast on the slice ports
+  logic [3:0] sent_opcode;
+
+  assign sent_opcode = upd_cmd[0][tre_pkg::CMD_OP_MSB -: 4];
+  assign upd_broadcast = upd_valid[0] && (sent_opcode == tre_pkg::OP_STAGE
+                                       || sent_opcode == tre_pkg::OP_COMMIT_TEMPLATE
+                                       || sent_opcode == tre_pkg::OP_COMMIT_SOURCE);
 
   // Log the highest slice when several fail in the same cycle.
   logic [SLICE_W-1:0] fail_slice;

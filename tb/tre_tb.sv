@@ -209,6 +209,7 @@ module tre_tb;
   int ingress_wait = 0;
   bit ingress_abort = 1'b0;
   int ingress_serial = 0;
+  longint second_beat_cycle = -1;
   flight_t flight [$];
   logic [31:0] accepted_count [SLICES] = '{default: 32'd0};
 
@@ -231,6 +232,7 @@ module tre_tb;
   longint last_latency = 0;
   bit record_egress = 1'b0;
   longint egress_cycles [$];
+  longint egress_taken_cycle = -1;
 
   // scoreboard history
   key_version_t key_history [logic [31:0]][$];
@@ -271,6 +273,7 @@ module tre_tb;
   logic [31:0] record_word0 = '0;
   logic [31:0] record_word1 = '0;
   int pushes = 0;
+  longint push_cycle = 0;
   int other_count = 0;
   int other_percent = 0;
   int other_transfers = 0;
@@ -289,6 +292,13 @@ module tre_tb;
   int streams_running = 0;
   int feed_slice = -1;
   logic [511:0] case_words [0:3*CASES_MAX-1];
+
+  // broadcasts across a core reset
+  localparam int BUSY_SLICE = 2;
+  localparam int SWEPT_TEMPLATE = 3;
+  logic [31:0] shared_keys [$];
+  logic [31:0] probe_keys [SLICES];
+  template_t template_held [SLICES];
 
   // clocks
   initial begin
@@ -419,12 +429,18 @@ module tre_tb;
 
   // reset outputs and clear
   task automatic check_reset_outputs();
-    if (!core_rst_n && core_reset_edges >= 2) begin
+
+    // Check the ports from the first edge after the pin falls, since the reset is asserted at any phase.
+    if (!core_rst_n) begin
       if (ing_ready !== 1'b0) begin
-        fail("ing_ready high during the core reset");
+        fail($sformatf("ing_ready high at edge %0d of the core reset", core_reset_edges));
       end
       if (egr_valid !== 1'b0) begin
-        fail("egr_valid high during the core reset");
+        fail($sformatf("egr_valid high at edge %0d of the core reset", core_reset_edges));
+      end
+      if (egr_valid !== 1'b1 && (egr_data !== '0 || egr_meta !== '0 || egr_last !== 1'b0)) begin
+        fail($sformatf("egress not zero at edge %0d of the core reset: last %b meta %h", core_reset_edges, egr_last,
+                       egr_meta));
       end
     end
     if (core_rst_n && ready_watch && ing_ready === 1'b1) begin
@@ -447,9 +463,9 @@ module tre_tb;
   // ingress handshake and next beat
   task automatic ingress_step();
 
-    // drop header cut by reset
-    if (ingress_abort) begin
-      ingress_abort = 1'b0;
+    // Drop a header whose first beat went in, since the reset lost it, but keep a first beat that was not taken
+    // on offer through the reset and the clear, as a real source does.
+    if (ingress_abort && ingress_beat == 1) begin
       ingress_busy = 1'b0;
       ingress_beat = 0;
     end
@@ -470,8 +486,10 @@ module tre_tb;
       end else begin
         ingress_beat = 0;
         ingress_busy = 1'b0;
+        second_beat_cycle = core_cycle;
       end
     end
+    ingress_abort = 1'b0;
 
     // start the next header
     if (!ingress_busy && ingress_queue.size() > 0) begin
@@ -541,6 +559,7 @@ module tre_tb;
       return;
     end
     offer_held = 1'b0;
+    egress_taken_cycle = core_cycle;
 
     // first beat
     if (egress_beat == 0) begin
@@ -678,7 +697,13 @@ module tre_tb;
     chosen_template = 0;
     chosen_source = 0;
     for (int k = key_low; k <= key_high && !found; k++) begin
-      session = history ? key_history[teid][k].session : session_of(teid);
+
+      // Read the history only when the key has one, since a read of a missing key adds it empty.
+      if (history) begin
+        session = key_history[teid][k].session;
+      end else begin
+        session = session_of(teid);
+      end
 
       // miss
       if (!session.valid) begin
@@ -825,6 +850,7 @@ module tre_tb;
   function automatic void command_pushed(logic [95:0] command);
     deferred_t entry;
     pushes++;
+    push_cycle = core_cycle;
     if (defer_pushes) begin
       entry.command = command;
       entry.pushed = $realtime;
@@ -2984,6 +3010,9 @@ module tre_tb;
     end
     drain_headers();
 
+    check_reset_after_second_beat();
+    check_broadcast_reset();
+
     // engine works as before
     install_sessions(2);
     commands_done();
@@ -2993,6 +3022,240 @@ module tre_tb;
       feed();
     join_none
     wait_cycles(300);
+  endtask
+
+  // A reset 0.3 ns after an edge that took a second beat must take neither the first beat then on offer nor an
+  // egress beat, so the source resends that first beat after the clear and pairing starts afresh.
+  task automatic check_reset_after_second_beat();
+    bit cut;
+
+    // run traffic at the full rate
+    feeding = 1'b1;
+    fork
+      feed();
+    join_none
+    wait_cycles(60);
+
+    // reset after a second beat
+    cut = 1'b0;
+    for (int i = 0; i < 200 && !cut; i++) begin
+      @(posedge core_clk);
+      #(core_period * 0.3);
+      if (second_beat_cycle == core_cycle && egress_taken_cycle == core_cycle && egr_ready === 1'b1 &&
+          ing_valid === 1'b1 && ing_last === 1'b0) begin
+        core_rst_n = 1'b0;
+        cut = 1'b1;
+      end
+    end
+    feeding = 1'b0;
+    if (!cut) begin
+      fail("bench: no edge of the traffic took a second beat and an egress beat together");
+      return;
+    end
+    note($sformatf("core reset 0.3 ns after a second beat, the first beat of %h on offer", ingress_current.key));
+
+    // release and drain
+    repeat (20) @(posedge core_clk);
+    release_core_reset();
+    wait_core_running();
+    while (ready_watch) begin
+      @(posedge core_clk);
+    end
+    drain_headers();
+    note("headers after the reset relayed from the held first beat on");
+  endtask
+
+  // Sixteen keys of one slice share all four places, since the way hashes leave four bits of the scrambled key
+  // free; four of them fill the places and every install of the others probes each occupant and ends FULL.
+  function automatic void find_shared_keys(int slice);
+    logic [7:0] targets [4];
+    logic [31:0] key;
+    bit taken;
+
+    // pick a key with free places
+    do begin
+      key = fresh_key(slice);
+      taken = 1'b0;
+      for (int w = 0; w < WAYS; w++) begin
+        targets[w] = way_index(w, key);
+        taken |= place(slice, w, int'(targets[w])).valid;
+      end
+    end while (taken);
+    shared_keys.delete();
+    shared_keys.push_back(key);
+
+    // solve for the other fifteen
+    for (int attempt = 0; attempt < 1000 && shared_keys.size() < 16; attempt++) begin
+      if (solve_key(slice, 4'b1111, targets, key) && !key_used.exists(key)) begin
+        key_used[key] = 1'b1;
+        shared_keys.push_back(key);
+      end
+    end
+    if (shared_keys.size() < 16) begin
+      fail($sformatf("bench: only %0d keys of slice %0d share four places", shared_keys.size(), slice));
+    end
+  endfunction
+
+  // fill the shared places
+  function automatic void queue_occupants();
+    for (int i = 0; i < WAYS; i++) begin
+      queue_install(shared_keys[i], random32(), random_template(), 6'(random32()));
+    end
+  endfunction
+
+  // one broadcast across a core reset
+  task automatic broadcast_across_reset(string what, logic [3:0] opcode, bit busy, int offset, output int newer);
+    template_t staged;
+    template_t changed;
+    template_t seen;
+    logic [63:0] slot_data;
+    string slices_new;
+
+    // check the installs end FULL
+    if (busy && install(BUSY_SLICE, shared_keys[WAYS], 32'd0, 6'd0, 6'd0, 1'b0).result != RESULT_FULL) begin
+      fail("bench: the installs behind the broadcast would not end FULL");
+    end
+
+    // push at the port's full rate
+    staged = make_template(random32() > 32'h8000_0000);
+    for (int slot = 0; slot < 4; slot++) begin
+      queue_stage(slot, staged[255 - 64 * slot -: 64]);
+    end
+    if (busy) begin
+      for (int i = WAYS; i < shared_keys.size(); i++) begin
+        queue_install(shared_keys[i], random32(), random_template(), 6'(random32()));
+      end
+    end
+    changed = staged;
+    if (opcode == OPCODE_STAGE) begin
+      slot_data = {random32(), random32()};
+      changed[127:64] = slot_data;
+      queue_stage(2, slot_data);
+    end else begin
+      queue_command(command_word0(OPCODE_COMMIT_TEMPLATE, 6'(random32()), 6'(SWEPT_TEMPLATE)), random32(),
+                    random32());
+    end
+    ahb_drain();
+
+    // reset after the chosen edge
+    while (core_cycle < push_cycle + offset) begin
+      @(posedge core_clk);
+      #(core_period * 0.3);
+    end
+    core_rst_n = 1'b0;
+    repeat (20) @(posedge core_clk);
+    release_core_reset();
+    wait_core_running();
+    while (ready_watch) begin
+      @(posedge core_clk);
+    end
+
+    // Mark the staging registers known and allow either value in the commit, since they keep their content
+    // through the reset, with or without the cut stage.
+    if (opcode == OPCODE_STAGE) begin
+      for (int s = 0; s < SLICES; s++) begin
+        staging_known[s] = 4'hF;
+      end
+      queue_command(command_word0(OPCODE_COMMIT_TEMPLATE, 6'(random32()), 6'(SWEPT_TEMPLATE)), random32(),
+                    random32());
+      ahb_drain();
+      for (int s = 0; s < SLICES; s++) begin
+        template_version_t version;
+        version.value = staged;
+        version.known = 1'b1;
+        version.deadline = NEVER;
+        template_history[s][SWEPT_TEMPLATE].push_back(version);
+        template_held[s] = staged;
+      end
+    end
+
+    // install and probe each slice
+    for (int s = 0; s < SLICES; s++) begin
+      queue_install(probe_keys[s], random32(), SWEPT_TEMPLATE, 6'(random32()));
+    end
+    queue_occupants();
+    commands_done();
+    wait_deadlines();
+    for (int s = 0; s < SLICES; s++) begin
+      send_key(probe_keys[s]);
+    end
+    drain_headers();
+
+    // compare the slices
+    newer = 0;
+    slices_new = "";
+    for (int s = 0; s < SLICES; s++) begin
+      seen = template_history[s][SWEPT_TEMPLATE][template_seen[s][SWEPT_TEMPLATE]].value;
+      if (seen === changed) begin
+        newer++;
+        slices_new = {slices_new, $sformatf(" %0d", s)};
+      end else if (seen !== template_held[s]) begin
+        fail($sformatf("%s: slice %0d holds neither the old nor the new template %0d", what, s, SWEPT_TEMPLATE));
+      end
+      template_held[s] = seen;
+    end
+    if (newer != 0 && newer != SLICES) begin
+      fail($sformatf("%s, core reset %0d cycles after the last push: template %0d new in slices%s only", what,
+                     offset, SWEPT_TEMPLATE, slices_new));
+    end
+  endtask
+
+  // A core reset at any cycle must leave every slice with the same templates, so a broadcast reaches all slices
+  // or none. Each sweep runs from before the broadcast lands to after it, one cycle apart around the landing.
+  task automatic check_broadcast_reset();
+    string kinds [3] = '{"commit behind a busy slice", "commit with every slice idle",
+                         "stage cut, commit after the clear"};
+    int offsets [3][$];
+    int newer;
+
+    // The sweeps take about 40 us, so the watchdog waits longer.
+    watchdog_limit = 100000.0;
+
+    // list the reset offsets
+    for (int i = 84; i <= 89; i++) begin
+      offsets[0].push_back(i);
+    end
+    offsets[0].push_back(100);
+    offsets[0].push_back(116);
+    for (int i = 130; i <= 144; i++) begin
+      offsets[0].push_back(i);
+    end
+    for (int i = 3; i <= 11; i++) begin
+      offsets[1].push_back(i);
+    end
+    offsets[2] = '{86, 88, 112};
+    for (int i = 132; i <= 142; i++) begin
+      offsets[2].push_back(i);
+    end
+
+    // prepare keys and places
+    find_shared_keys(BUSY_SLICE);
+    for (int s = 0; s < SLICES; s++) begin
+      do begin
+        probe_keys[s] = fresh_key(s);
+      end while (s == BUSY_SLICE && way_index(0, probe_keys[s]) == way_index(0, shared_keys[0]));
+      template_held[s] = templates[s][SWEPT_TEMPLATE];
+    end
+    queue_occupants();
+    commands_done();
+
+    // sweep each kind
+    for (int kind = 0; kind < 3; kind++) begin
+      string all_old;
+      string all_new;
+      all_old = "";
+      all_new = "";
+      foreach (offsets[kind][i]) begin
+        broadcast_across_reset(kinds[kind], (kind == 2) ? OPCODE_STAGE : OPCODE_COMMIT_TEMPLATE, kind != 1,
+                               offsets[kind][i], newer);
+        if (newer == 0) begin
+          all_old = {all_old, $sformatf(" %0d", offsets[kind][i])};
+        end else if (newer == SLICES) begin
+          all_new = {all_new, $sformatf(" %0d", offsets[kind][i])};
+        end
+      end
+      note($sformatf("%s: all old after a reset at%s; all new at%s", kinds[kind], all_old, all_new));
+    end
   endtask
 
   // fabric reset alone
