@@ -19,10 +19,19 @@ if {$SIGNOFF_MODE eq "shift"} {
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Hold scan_en high in shift mode, so that every scan flop takes its scan
-# input and every clock gate passes the clock, and low in functional mode,
-# as the top holds it.
+# input, and low in functional mode, as the top holds it.
 if {$SIGNOFF_MODE eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
+  # The kit's clock gate passes no rising edge in the timer while its test
+  # enable is held at 1, which would leave every register behind a gate
+  # unclocked. The gate is open in shift, and its clock arc is the same
+  # with the test enable at 0, so the test enables are held at 0, and the
+  # warning that this differs from scan_en is suppressed.
+  suppress_msg 1521
+  set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+  if {[llength $gates]} {
+    set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+  }
 } else {
   set_case_analysis 0 [get_ports scan_en]
 }

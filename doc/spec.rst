@@ -76,7 +76,10 @@ asynchronous reset, because no ASAP7 scan flop has one. Every other register
 resets synchronously from the synchronizer output. In ``scan_mode`` the
 synchronizers are bypassed from the pins, so the tester controls the reset.
 The slices receive the synchronized core reset through one register per
-slice, as a synchronous input.
+slice, as a synchronous input. That register, and the slot phases of the
+ingress and the dispatch spine that the slices follow, are held out of
+reset for four cycles after the update engine sends a broadcast command,
+so that every slice applies the command before a core reset reaches it.
 
 Each reset is also synchronized into the other domain. The command FIFO is
 held in reset on each side while either reset is asserted, because both
@@ -86,7 +89,10 @@ on one side only would replay old entries into the cleared table.
 
 Core reset alone
    Every header inside the engine is lost. ``ing_ready`` and ``egr_valid``
-   fall. The per-slice command queues, the counters and the failure log are
+   fall with the synchronizer output, which follows the pin at once,
+   because the registers that drive them keep their value until the next
+   edge. The egress data, meta and last are gated with them. The per-slice
+   command queues, the counters and the failure log are
    cleared. After the release every slice clears its session table in 256
    cycles, and ``ing_ready`` rises when all slices have finished. The fabric
    side answers accesses to core-side registers and to the command window
@@ -381,7 +387,12 @@ The update engine sends each command to the slice of its key (broadcast
 commands to all slices) through a queue per slice. A slice holds two
 commands: it works on one while the next waits, and the engine keeps a
 credit of two per slice. A busy slice therefore never holds back the others
-until its own queue is full.
+until its own queue is full. A broadcast command waits until no slice has
+a command queued or in hand, and is then sent to every slice at the same
+edge. Each slice applies it within five cycles, in its own slot phase, so
+the four-cycle hold on the slices' reset register covers every slice, and a
+core reset leaves all slices with the same templates, source addresses and
+staging register.
 
 Inside the slice a command becomes tokens in phase-1 cycles: probe passes
 that read the candidate places, and one commit token that writes. An
@@ -513,8 +524,9 @@ the second added the rows still missing. The outline has been frozen
 since, and the flow keeps the core at 95.256 um. The registered way writes
 and the TEID scrambler, added after the freeze, brought the cells to 4,035
 um2 after the scan swap, so the slice now starts at 57.9% of the same rows
-(run slice-r8). The floorplan check bars a start above 60%: runs slice-r3
-and slice-r4 began at 60.6% and did not route. Hold buffers at the SRAM
+(run slice-r8), which misses the 52% target. The floorplan check holds the
+start to 52% within 2 points and fails on it, and the miss is listed with
+the open items. Hold buffers at the SRAM
 inputs (50 ps of hold each), the clock tree and repair come later and take
 the rows to about 70%. The height fits two session SRAMs stacked, so the
 width follows from the area.

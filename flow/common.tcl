@@ -38,18 +38,6 @@ proc read_constraints {mode} {
   if {[llength $misses]} {
     error "$::stage_name: $::sdc_file names objects that do not exist: [join $misses {; }]"
   }
-
-  # With its test enable held at 1, the kit's clock gate passes no rising
-  # edge in OpenSTA, which leaves every register behind it unclocked. The
-  # flow's own shift analysis holds the gates' test enables at 0 instead;
-  # sign-off times the gates as the constraints give them.
-  if {$mode eq "shift"} {
-    suppress_message STA 1521
-    set gates [get_cells -quiet -filter "ref_name =~ ICG*"]
-    if {[llength $gates]} {
-      set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-    }
-  }
   puts "$::stage_name: read $::sdc_file in $mode mode"
 }
 

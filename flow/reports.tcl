@@ -4,6 +4,9 @@ set stage_name reports
 source flow/common.tcl
 set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "place"}]
 set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+if {[info exists ::env(SDC_FILE)]} {
+  set sdc_file $::env(SDC_FILE)
+}
 set report_dir $build_dir/reports
 file mkdir $report_dir
 load_stage $stage

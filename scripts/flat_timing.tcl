@@ -118,16 +118,6 @@ proc analyse {} {
     if {[llength $misses]} {
       error "constraints/tre_top.sdc names objects that do not exist: [join $misses {; }]"
     }
-
-    # Hold the clock gates' test enables at 0 in shift. The kit's clock gate
-    # passes no rising edge in OpenSTA with its test enable at 1, which
-    # would leave every register behind a gate unclocked and untimed.
-    if {$mode eq "shift"} {
-      set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
-      if {[llength $gates]} {
-        set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-      }
-    }
     set_propagated_clock [all_clocks]
 
     # whole design

@@ -182,6 +182,9 @@ if {$slice_timed} {
 report_corners placed func
 report_checks -path_delay max -group_path_count 5 -format end
 read_mode shift
+if {$slice_timed} {
+  check_top_constraints shift
+}
 report_corners placed shift
 report_checks -path_delay max -group_path_count 5 -format end
 
