@@ -213,10 +213,8 @@ if {$level eq "tre_slice"} {
       set row_area [expr {$row_area + [$box dx] * double([$box dy]) / ($dbu * $dbu)}]
     }
     set utilization [expr {100.0 * $cell_area / $row_area}]
-    # Runs slice-r3 and slice-r4 began at 60.6% of the rows and their
-    # routes did not converge, while slice-r5 began at 56.8% and routed clean.
-    if {$utilization > 60.0} {
-      fail [format "starting utilization %.1f%% of the rows, above 60%%" $utilization]
+    if {abs($utilization - 52.0) > 2.0} {
+      fail [format "starting utilization %.1f%% of the rows, not 52%% within 2 points" $utilization]
     } else {
       pass [format "starting utilization %.1f%% of the rows (cells %.0f um2, rows %.0f um2, macros %.0f um2)" \
         $utilization $cell_area $row_area $macro_area]

@@ -50,6 +50,42 @@ step_must_fail() {
   fi
 }
 
+# Run one check that fails on a miss listed in signoff/pending under its
+# key. It passes while the check fails on that miss alone, and fails once
+# the miss is gone, so that the list is brought up to date.
+step_listed_miss() {
+  local name=$1
+  local key=$2
+  local words=$3
+  shift 3
+  local log=build/ci/$name.log
+  echo "ci: $name (listed miss $key)"
+  if ! grep -q "^$key " signoff/pending; then
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED: signoff/pending has no row $key"
+    return
+  fi
+  if "$@" > "$log" 2>&1; then
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED: the check passed, so the row $key in signoff/pending is out of date"
+  elif grep ' FAIL ' "$log" | grep -vq "$words"; then
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED: the check failed on more than the listed miss:"
+    grep ' FAIL ' "$log" | grep -v "$words"
+  elif grep ' FAIL ' "$log" | grep -q "$words"; then
+    passed=$((passed + 1))
+    echo "ci: $name passed with its listed miss: $(grep ' FAIL ' "$log" | grep "$words")"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED: the check failed without saying '$words'"
+    tail -n 10 "$log"
+  fi
+}
+
 # Pass when the sign-off verdict of a run is PASS or PARTIAL.
 signoff_step() {
   local name=$1
@@ -64,7 +100,8 @@ signoff_step top-bench signoff/tre_top.toml --only lock,design,bench,coverage,mu
 # slice through global placement, its early check and the floorplan check
 step slice-place make "${make_flags[@]}" slice-reports
 signoff_step slice-early signoff/tre_slice.toml --early build/tre_slice/place.odb --out build/signoff/ci_slice_early
-step slice-floorplan env LEVEL=tre_slice ODB=build/tre_slice/place.odb START_ODB=build/tre_slice/scan.odb \
+step_listed_miss slice-floorplan slice_starting_utilization "starting utilization" \
+  env LEVEL=tre_slice ODB=build/tre_slice/place.odb START_ODB=build/tre_slice/scan.odb \
   openroad -no_init -exit scripts/check_floorplan.tcl
 step slice-vt python3 scripts/vt_share.py build/tre_slice/synth.v
 
@@ -84,6 +121,10 @@ step_must_fail floorplan-bad "turned by 90 degrees" bash -c \
    LEVEL=tre_slice ODB=build/ci/bad_floorplan.odb START_ODB=build/tre_slice/scan.odb \
    openroad -no_init -exit scripts/check_floorplan.tcl"
 
+step_must_fail shift-gates-bad "check_setup in shift mode is not clean" bash -c \
+  "sed '/lib_pin_name == SE/d' constraints/tre_slice.sdc > build/ci/shift_gates_bad.sdc && \
+   DESIGN=tre_slice BUILD_DIR=build/tre_slice SIGNOFF_MODE=shift SDC_FILE=build/ci/shift_gates_bad.sdc \
+   openroad -no_init -exit flow/reports.tcl"
 step_must_fail xcheck-bad "xcheck: FAIL" make "${make_flags[@]}" xcheck-bad
 step_must_fail scan-sim-bad "scan_sim: FAIL" make "${make_flags[@]}" slice-scan-sim-bad
 

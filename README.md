@@ -84,7 +84,7 @@ timing figures are estimates.
 | fabric clock | 2.5 ns | routed; shift and func setup met at SS | top-r3 |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the constraints; early check passes | ci |
 | port budgets | ingress 450 ps in, egress 500 ps out, AHB-Lite 1.0 ns; scan ports a third of the shift period, shift mode only | in the constraints; early check passes | ci |
-| slice starting utilization | sized for 52% of the rows; the floorplan check bars more than 60% | 57.9% on the frozen outline | slice-r8 |
+| slice starting utilization | 52% of the rows | **miss**: 57.9% on the locked outline, which was fixed before the registered way writes and the scrambled-key hashes were added; the floorplan check holds 52% within 2 points and fails, listed in `signoff/pending` | slice-r8, slice-r16 |
 | channels between slices | at most 12 um | 5.83 um, routed top | top-r3 |
 | SLVT share at each level | at most 32% | slice 2.0%, top 3.3% (routed netlists) | slice-r6, top-r3 |
 | static IR drop per rail, engine | at most 3% (top 2.0%, slice 1.0%) | VDD 2.44% (top 1.70% + slice 0.74%), VSS 2.44% (1.66% + 0.78%) at TT and the workload's power | ir-1 on slice-r6 and top-r3 |
