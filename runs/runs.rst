@@ -99,6 +99,16 @@ without taps and macros.
      -
      -
      - bench-m2.rst
+   * - bench-m4
+     - both
+     - core reset checks; mutants 27 of 30 and 19 of 20 at each level
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench-m4.rst
    * - top-c1
      - top
      - clock tree, setup and hold repair

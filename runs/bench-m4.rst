@@ -1,0 +1,96 @@
+Core reset bench checks, run bench-m4
+=====================================
+
+Run bench-m4 is the sign-off command's function checks of both levels
+(``--only lock,design,bench,coverage,mutants``) after two changes to the
+core reset, at commit 7ba8d0d, with the bench's new reset checks in the
+``core_reset`` run.
+
+Cause
+-----
+
+The bench's port monitor checked ``ing_ready`` and ``egr_valid`` from the
+second core edge of a reset only, so the edge after ``core_rst_n`` fell was
+never judged. From that edge it now checks that neither is high and that
+the egress data, meta and last are zero. A new case resets 0.3 ns after an
+edge that took a second beat, with the next first beat on offer, and the
+source keeps a beat that was not taken on offer through the reset. On the
+RTL of commit bab1874::
+
+    ERROR at 2911.5 ns: ing_ready high at edge 1 of the core reset
+    ERROR at 2911.5 ns: egr_valid high at edge 1 of the core reset
+    ERROR at 3216.5 ns: header 116 (TEID 145d1ee6, slice 2, taken at cycle 2912, ...): status 0100c040, model 0000c040; ...
+
+A second new case pushes four ``STAGE`` commands, twelve installs of one
+slice that all end ``FULL`` and a ``COMMIT_TEMPLATE``, resets the core at
+one of 41 offsets from the last push, then installs a session on the
+template in every slice and compares the eight rewritten headers. With
+the port fix alone in place, on the old update engine::
+
+    ERROR at 6154.5 ns: commit behind a busy slice, core reset 86 cycles after the last push: template 3 new in slices 1 3 5 7 only
+    ERROR at 7921.5 ns: ... 88 ...: template 3 new in slices 0 1 3 4 5 6 7 only
+    ERROR at 28162.5 ns: commit with every slice idle, core reset 7 cycles after the last push: template 3 new in slices 1 3 5 7 only
+    ERROR at 31918.5 ns: stage cut, commit after the clear, core reset 86 cycles after the last push: template 3 new in slices 0 1 3 4 5 6 7 only
+
+Fix
+---
+
+``ing_ready`` and the egress outputs are gated with the synchronized core
+reset. A broadcast command waits until no slice has a command queued or in
+hand and goes to every slice at one edge, and the top holds the slices'
+reset register out of the reset for four cycles after the send. That first
+form still failed at three offsets::
+
+    ERROR at 18981.5 ns: commit behind a busy slice, core reset 138 cycles after the last push: template 3 new in slices 1 3 5 7 only
+    ERROR at 27449.5 ns: commit with every slice idle, core reset 6 cycles after the last push: template 3 new in slices 1 3 5 7 only
+
+The ingress and dispatch slot phases were reset with the top, so they
+stopped, and the slices of columns 0 and 2 never reached the token edge
+that the commit waits for. The phases are now held out of the reset with
+the slices. Every run passes, and each sweep sees both outcomes::
+
+    core_reset: commit behind a busy slice: all old after a reset at 84 ... 137; all new at 138 139 140 141 142 143 144
+    core_reset: commit with every slice idle: all old after a reset at 3 4 5; all new at 6 7 8 9 10 11
+    core_reset: stage cut, commit after the clear: all old after a reset at 86 ... 136; all new at 137 138 139 140 141 142
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bench-m2
+     - bench-m4, top
+     - bench-m4, slice
+   * - bench runs passed
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+   * - RTL simulation, all runs
+     - not recorded
+     - 3.4 s
+     - 3.0 s
+   * - mutants caught, all
+     - 27 of 30
+     - 27 of 30
+     - 27 of 30
+   * - mutants caught, control
+     - 19 of 20
+     - 19 of 20
+     - 19 of 20
+   * - line coverage
+     - 99.6%
+     - 99.6%
+     - 100%
+   * - branch coverage
+     - 99.2%
+     - 99.3%
+     - 100%
+   * - core cycles per update per slice
+     - 63
+     - 63
+     - 63
+
+The gate-level runs of the bench (sign-off's gatesim check) were not run
+here; they run with each level's full sign-off.
