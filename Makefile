@@ -132,7 +132,7 @@ $(SLICE)/final.gds: $(SLICE)/gds.sha
 	DESIGN=tre_slice BUILD_DIR=$(SLICE) $(TIME) klayout -zz -r scripts/gds.py 2>&1 | tee $(SLICE)/logs/gds.log | $(PROGRESS)
 
 # slice views for the top, one corner a session, SS last
-$(SLICE)/views.sha: flow/views.tcl $(FLOW) constraints/tre_slice.sdc $(SLICE)/final.odb $(SLICE)/final.spef FORCE
+$(SLICE)/views.sha: flow/views.tcl flow/corner_kit.tcl $(FLOW) constraints/tre_slice.sdc $(SLICE)/final.odb $(SLICE)/final.spef FORCE
 	$(stamp)
 $(SLICE)/views/tre_slice.lef: $(SLICE)/views.sha
 	@mkdir -p $(@D) $(SLICE)/logs

@@ -76,7 +76,7 @@ endef
 # slice ECO and its views for the top, one corner a session, SS last
 $(eval $(call kit_eco,tre_slice,$(SLICE_ECO),$(SLICE),,,))
 
-$(SLICE_ECO)/views.sha: flow/views.tcl $(FLOW) constraints/tre_slice.sdc $(SLICE_ECO)/final.odb $(SLICE_ECO)/final.spef FORCE
+$(SLICE_ECO)/views.sha: flow/views.tcl flow/corner_kit.tcl $(FLOW) constraints/tre_slice.sdc $(SLICE_ECO)/final.odb $(SLICE_ECO)/final.spef FORCE
 	$(stamp)
 $(SLICE_ECO)/views/tre_slice.lef: $(SLICE_ECO)/views.sha
 	@mkdir -p $(@D) $(SLICE_ECO)/logs

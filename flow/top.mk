@@ -78,3 +78,18 @@ top-timing-bad:
 	@mkdir -p $(TOP)/logs
 	! BUILD_DIR=$(TOP) STAGE=$(TOP_TIMING_STAGE) IDEAL_CLOCKS=1 $(OPENROAD) -no_init -exit scripts/top_timing.tcl > $(TOP)/logs/timing_bad.log 2>&1
 	grep '^timing: FAIL' $(TOP)/logs/timing_bad.log
+
+# Early check of the synthesized top with timing views of the placed slice,
+# so that paths into and out of the slices, unconstrained endpoints and
+# unclocked registers are judged in both modes before the slice is routed
+$(SLICE)/early_views/tre_slice_ss.lib: scripts/early_slice_view.tcl flow/corner_kit.tcl $(FLOW) constraints/tre_slice.sdc $(SLICE)/place.odb
+	@mkdir -p $(@D) $(SLICE)/logs
+	for corner in FF TT SS; do \
+	  DESIGN=tre_slice BUILD_DIR=$(SLICE) VIEW_CORNER=$$corner $(OPENROAD) -no_init -exit scripts/early_slice_view.tcl 2>&1 \
+	    | tee $(SLICE)/logs/early_view_$$corner.log | $(PROGRESS); \
+	done
+
+.PHONY: top-early-views
+top-early-views: $(TOP)/synth.v $(SLICE)/early_views/tre_slice_ss.lib
+	@if [ ! -f signoff/tre_top.toml ]; then echo "top-early-views: signoff/tre_top.toml does not exist"; exit 1; fi
+	$(SIGNOFF) run signoff/tre_top.toml --early $(TOP)/synth.v -D slice_views=$(SLICE)/early_views --out $(BUILD)/signoff/tre_top_early_views

@@ -6,15 +6,8 @@ set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "SS"}
 set view_dir $build_dir/views
 file mkdir $view_dir
 
-# Read the kit at one corner only. With several corners loaded, every
-# view got the slow clock-to-output.
-read_lef $tech_lef
-foreach path [concat $cell_lefs $macro_lefs] {
-  read_lef $path
-}
-foreach path [concat [kit_liberty $corner $vt_flavours] $macro_libs] {
-  read_liberty $path
-}
+source flow/corner_kit.tcl
+read_kit_corner $corner
 read_db $build_dir/final.odb
 read_spef $build_dir/final.spef
 puts "views: read $build_dir/final.odb and final.spef at $corner"

@@ -2,6 +2,11 @@ include = "signoff/tre_top.limits.toml"
 design = "designs/tre_top.json"
 patience = 4
 
+# folder of the slice's timing views: the routed slice's by default, or
+# the placed slice's (make top-early-views) for the early check
+[vars]
+slice_views = "build/tre_slice/views"
+
 [files]
 synth = "build/tre_top/synth.v"
 odb = "build/tre_top/final.odb"
@@ -42,7 +47,7 @@ output_ns = [0.0, 1.0]
 name = "tre_slice"
 lef = "build/tre_slice/views/tre_slice.lef"
 gds = "build/tre_slice/final.gds"
-lib = { slow = "build/tre_slice/views/tre_slice_ss.lib", typical = "build/tre_slice/views/tre_slice_tt.lib", fast = "build/tre_slice/views/tre_slice_ff.lib" }
+lib = { slow = "$slice_views/tre_slice_ss.lib", typical = "$slice_views/tre_slice_tt.lib", fast = "$slice_views/tre_slice_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -243,7 +243,9 @@ The test command, also run by CI (`.ci/run`):
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the slice flow through global placement, `signoff
-run --early` on the placed slice and on the top's netlist, the project's
+run --early` on the placed slice and on the top's netlist (with timing
+views of the placed slice, so that unclocked registers and unconstrained
+endpoints are judged at the top too), the project's
 floorplan and scan check and threshold-voltage share check, the four-state
 reset check and the scan shift simulation, and each of those checks on a
 bad input. It ends with a line `ci: N passed, N failed`.
