@@ -109,7 +109,7 @@ step slice-vt python3 scripts/vt_share.py build/tre_slice/synth.v
 step top-synth make "${make_flags[@]}" top-synth
 # with timing views of the placed slice, so that unclocked registers and
 # unconstrained endpoints are judged in both modes
-step top-early bash -c "make ${make_flags[*]} top-early-views | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'"
+step top-early bash -c "make --no-print-directory ${make_flags[*]} top-early-views | tee /dev/stderr | grep '^SIGNOFF ' | tail -n 1 | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'"
 step top-vt python3 scripts/vt_share.py build/tre_top/synth.v
 
 # four-state reset check and scan shift through every slice chain
