@@ -94,3 +94,54 @@ Figures
 
 The gate-level runs of the bench (sign-off's gatesim check) were not run
 here; they run with each level's full sign-off.
+
+Surviving mutants
+-----------------
+
+The draws of this run are not those whose survivors are traced in
+``runs/signoff.rst``: the RTL changes moved the drawn mutants. The CI run
+of commit 007e741 drew the same figures (27 of 30 and 19 of 20 at each
+level) and these survivors, read from its ``mutants.csv``. The reasons
+come from reading the RTL; none was traced in simulation for this draw,
+none was proved equivalent by a tool, and no test was added for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - reason from the RTL
+   * - slice 6
+     - a clock gate's test enable stuck at 0
+     - the bench holds ``scan_en`` low in every run, so the test enable is
+       0 anyway; only the gate-level scan shift simulation drives it
+   * - slice 19
+     - ``read_epoch`` loads on every cycle
+     - as for slice 19 in ``runs/signoff.rst``
+   * - slice 25
+     - a found ``DELETE`` does not finish in the decide state
+     - it finishes later through the record state with the same status,
+       within the command's 64 cycles, as slice 23 in
+       ``runs/signoff.rst``; not traced
+   * - slice 101 (control)
+     - the result register ignores ``commit``, so a moving install
+       reports OK instead of OK_MOVED at the slice
+     - as for slice 101 in ``runs/signoff.rst``: the top counts both as
+       OK and logs only failures
+   * - top 2
+     - slice 4's failure record always loaded into the second place
+     - not found; a weakness of the bench until traced
+   * - top 6
+     - bit 1 of the incoming header length inverted in slice 0's realign
+       shift
+     - not found; a weakness of the bench until traced
+   * - top 21
+     - bit 25 of a session way's write data stuck at 1
+     - bit 25 lies in the entry's unused field (bits 50 to 0), which
+       nothing reads, as for top 21 in ``runs/signoff.rst``
+   * - top 94 (control)
+     - an install that finds its key in a full candidate set also loads
+       the occupant registers
+     - the command finishes with ``EXISTS`` in the same cycle, and the next
+       displacement loads the occupant registers again before they are
+       read

@@ -21,36 +21,27 @@ middle and up the east strip, and the keep-out is the red square at the
 northeast corner. The routed slice with its cell density is pictured in
 the specification (`doc/spec.rst`, Floorplan).
 
-The design is **not signed off**: the slice has SIGNOFF PASS, the top
-has no sign-off on the current RTL. The slice of the current RTL, built
-by make from synthesis to the routed repair in run slice-r12, its patch
-in run slice-r14 and its mend in run slice-r15 (the mend stage run on its
-own with the committed script, then GDS and views by make), has
-**SIGNOFF PASS** in sign-off run signoff-slice-12:
-setup +29.6 ps at SS, hold +2.8 ps at FF and +18.0 ps at SS in both
-modes, no pin over the slew limit, 0 router violations, DRC and LVS
-clean, IR drop 0.82% on VDD and 0.72% on VSS, 50.1 mW
-(`runs/slice-r15.rst`). The top's
-last sign-off run (signoff-top-2, FAIL) is of run top-r3, on the RTL
-before the changes listed under RTL freeze. Run top-r11 builds the top
-again on slice-r15's views: its repair stage ended at setup -9.9 ps at SS
-and hold -7.3 ps at FF on its second global route, and its detailed route
-(at most six passes) reached 2 router violations. Routed and extracted,
-it reads setup -44.7 ps at SS on the update engine's queues, hold
--11.2 ps at FF and 78 slew pins. Its routed repair met setup (+50.2 ps)
-and hold (+5.0 ps at FF) on its estimates, but the detailed route of the
-changed nets stopped on pins without an access point (DRT-1231) at five
-untouched flops, one after the other, and did not converge; there is no
-repaired top, GDS or sign-off of it (`runs/top-r11.rst`). The slice's
-kit-update ECO on slice-r15 (run kit-eco-4) met setup (+10.6 ps at SS),
-hold (+5.0 ps at FF) and slew on the release's wires, but its sign-off
-failed on four nets that the ECO left without wires
-(`runs/kit-eco-4.rst`). Run kit-eco-5 repeats it with those nets routed:
-its first round wired every net and kept setup +10.9 ps at SS and hold
-+5.0 ps at FF, but left 4 router shorts around one spot, which two
-violation rounds did not clear; its second round and sign-off have not
-run (`runs/kit-eco-5.rst`).
-`make signoff` has not been run from a clean checkout. What is open is listed below and in `signoff/pending`.
+The design is **not signed off**: neither level has a sign-off run on the
+current RTL and constraints. The slice of record, run slice-r15 (built by
+make from synthesis to the routed repair in run slice-r12, patched in run
+slice-r14 and mended in run slice-r15), had **SIGNOFF PASS** in sign-off
+run signoff-slice-12: setup +29.6 ps at SS, hold +2.8 ps at FF and
++18.0 ps at SS, no pin over the slew limit, 0 router violations, DRC and
+LVS clean, IR drop 0.82% on VDD and 0.72% on VSS, 50.1 mW
+(`runs/slice-r15.rst`). That run read shift-mode constraints that held
+the clock gates' test enables at 1, under which the registers behind
+clock gates had no clock in shift mode, so its shift-mode figures cover
+only the ungated registers. The constraints of both levels now hold those
+test enables at 0 in shift mode; the flow's own analysis did so already
+and read hold +4.2 ps at FF in shift mode on slice-r15. The slice's RTL
+is unchanged. Run slice-r16 rebuilds it by make from synthesis on the
+current constraints, at the thread counts of the slice of record; it had
+not reached its GDS and views when this was written, and has no sign-off.
+The top's RTL changed (its ports are gated with the core reset, and
+broadcast commands are held across a core reset), and the top has no
+layout on it; its figures of record are those
+of sign-off run signoff-top-2 on run top-r3 (FAIL), on an older RTL. What
+is open is listed below and in `signoff/pending`.
 
 ## RTL freeze
 
@@ -80,7 +71,7 @@ timing figures are estimates.
 | | | top -131.2 ps, 288 endpoints, on the slices' scan inputs, which are now timed in shift mode only; -38 ps on the update engine | signoff-top-2 on top-r3 |
 | | | flat, top with slices: -487.5 ps, into the slices' scan inputs | flat timing on slice-r6 and top-r3 |
 | hold at FF and SS | >= 0 with 8 ps uncertainty | slice met (+0.9 ps at FF) | signoff-slice-4 on slice-r6 |
-| | | slice on the current RTL: +2.8 ps at FF, +18.0 ps at SS, +9.4 ps at TT, both modes, signed off | signoff-slice-12 on slice-r15 |
+| | | slice on the current RTL: +2.8 ps at FF, +18.0 ps at SS, +9.4 ps at TT, signed off on the earlier constraints, whose shift mode clocked only the registers outside clock gates | signoff-slice-12 on slice-r15 |
 | | | top -31.8 ps at SS, from the slices' hout_data into the merge; flat -88.5 ps at SS | signoff-top-2, flat timing |
 | slew at every corner | at most 320 ps | slice: 0 pins over, worst 307.5 ps at SS | signoff-slice-12 on slice-r15 |
 | fabric clock | 2.5 ns | routed; shift and func setup met at SS | top-r3 |
@@ -111,128 +102,49 @@ timing figures are estimates.
 
 ## What is open
 
-- The slice is signed off (sign-off run signoff-slice-12 on run
-  slice-r15). It took six attempts on its last slack, electrical and
-  routing misses: the routed repair's full reroute (slice-r11: setup
-  -5.6 ps, 44 slew pins), a patch routing only the changed nets
-  (slice-r12: 13 router violations, one short and two M4 spacings), the
-  same with neighbour rounds (slice-r13: 15 violations became 663), the
-  patch with every guided net rerouted on its kept guides (slice-r14: 0
-  violations, hold -1.7 ps at FF on one endpoint, 7 slew pins 2.5 ps
-  over), and the mend stage (slice-r15), whose first placement of the
-  delay cell beside the scan input left one short that two reroute rounds
-  kept. Its hold margin at FF is small: +2.8 ps in sign-off, +4.2 ps in
-  the flow's own report, which reads another endpoint.
-  The slice was not built in one make run from a clean checkout: its
-  stages come from three build folders whose stamps matched
-  (`runs/slice-r15.rst`).
-- Run top-r11 builds the top on slice-r15's views, the signed-off slice.
-  Its repair stage took 9,444 s (top-r10: 3,004 s), most of it in a hold
-  repair of 2,814 buffers, each with its incremental global route. Its
-  detailed route now stops after six passes, where top-r10's routes stood
-  at about 105 violations and went on one thread; the routed repair is to
-  reroute the nets that the remaining violations name. It reached 2
-  violations in six passes (2 h 37 min, no single-thread tail), with
-  setup -44.7 ps at SS, hold -11.2 ps at FF and 78 slew pins on the
-  extracted wires (`runs/top-r11.rst`).
-- Run top-r10 took run top-r9 on: the repair stage's second global route
-  had no overflow on the routed slice's views (setup +2.2 ps, hold -11.9
-  ps at FF on its routes). Its detailed route, at the router's default of
-  64 passes, stood at 13 violations from its fourteenth pass and was
-  stopped; run again, it repeated the same passes and was stopped in its
-  seventh. The route stage now stops after 20 passes and the routed repair
-  reroutes the nets the violations name. A third route with that cap
-  repeated the passes to 75 violations and reached 14 in its ninth pass,
-  but from the sixth pass on each pass ran on one thread for 12 to 40
-  minutes, and it was stopped in its tenth with no database. No routed
-  repair, GDS or sign-off of the top yet. It is built on slice-r11's
-  views, not on the signed-off slice-r15's (runs/top-r10.rst).
-- The slice's kit-update ECO ran on slice-r15 as the frozen slice. Run
-  kit-eco-3 routed clean and kept setup +10.4 ps at SS and hold +5.0 ps
-  at FF, but its sign-off (signoff-slice-eco-1) failed on 5 pins up to
-  6.5 ps over the slew limit at SS, which `repair_design` reported and
-  left. Run kit-eco-4 sized those two drivers up and met slew, setup
-  (+10.6 ps) and hold (+5.0 ps at FF) with 0 router violations, but its
-  sign-off (signoff-slice-eco-2) failed on four nets of the resized scan
-  flop `g_way[0].u_way.key[9]` that have no wire at all: the ECO took
-  their wires off and the router, which reported 0 violations, never
-  routed them. The ECO script lacks the check for nets without wires or
-  guides that the slice's patch and mend stages have. The top's ECO has
-  never run, since no top is frozen.
-- Run top-r6, the top on the resistance-aware routes and views of slice-r9's
-  detailed route, had the best setup of any top run after its first global
-  route (-15.8 ps at SS), but its repair stage's hold buffers left 87
-  edges over capacity at the east strip's mouth (x = 401 um, y = 181 to
-  208 um), and it stopped there (runs/top-r6.rst). The column was that of
-  the spine's last M5 strap pair before the strip, whose via stacks take M4
-  tracks at every row.
-- Run top-r7 left the spine's last two M5 strap pairs out and derated the
-  horizontal layers 15% (trials on top-r6's placement: no overflow, setup
-  -9.5 ps). Its first global route had no overflow and setup -9.2 ps at SS,
-  and its repair met setup and hold on its own global routes (+10.0 ps,
-  +5.9 ps), but the repair stage's second global route left 175 edges
-  over (172 on M6, at most one track each), 24% more wire and 103 nets
-  with missing routes, and the stage stopped on its overflow check
-  (runs/top-r7.rst). The IR drop of the spine's east end without its two
-  strap pairs was not analysed.
-- Run top-r8, a trial on interim slice views, found two faults in the top
-  flow (runs/top-r8.rst): the repair stage routed globally before reading
-  any constraints, so the resistance-aware router had no slack to weigh
-  (-27.7 ps there against the global-route stage's -21.6 ps on the same
-  placement; -101.9 against -9.2 ps in top-r7), and shift mode read after
-  functional mode kept the functional cuts of the scan ports, so the
-  shift-mode hold repair never saw the scan inputs (-120.5 ps read in a
-  session of its own). Both are mended; with them its repair stage's
-  second global route had no overflow (setup -7.6 ps, hold -3.0 ps at FF).
-  Its detailed route was stopped after the first pass. Run top-r9, on
-  slice-r11's views and the mended flow, had no overflow at its first
-  global route (setup -8.8 ps, TNS -52.2 ps at SS), and its repair stage's
-  opening route gave the same figures; it was stopped in its hold repair,
-  before the second global route (runs/top-r9.rst).
-- The top's routed repair cannot route on run top-r11's routed top: a
-  detailed route started again on it stops on pins without an access
-  point (DRT-1231) at untouched flops, five in a row in one run, each
-  start costing 10 to 25 minutes. A trial that took the wires off one net
-  of `route.odb` and changed nothing else stopped the same way on a pin of
-  a net it kept, and a trial with free sites beside every new cell
-  stopped on the same first pin, so neither the repair's changes nor new
-  neighbours cause it. The cause was not found (runs/top-r11.rst).
-- Run top-r5 took the top through the closure flow on the slice-r6 views.
-  Routed clean, sign-off's timing groups read setup -13.1 ps and hold
-  -29.4 ps at SS (functional scan misses gone, routing clean), but the
-  repair stage's new route of the changed nets lost setup again (-121.4 ps
-  at SS, 27 slew pins), and no full sign-off ran on it (runs/top-r5.rst).
-- The top's last full sign-off run (signoff-top-2) is from before its closure
-  changes: the scan ports timed in shift mode only, the early derate on
-  the slice views' output arcs, the `scan_en` tree built with the enable
-  free, the routed repair stage and the M7 straps at 5.4 um. Those changes
-  were tried on copies of run top-r3 (runs/top-r4.rst).
-- The fill bench misses its 5-point band on one of eight patterns
-  (consecutive TEIDs from 0x12345678, 5.53 points under the random mean).
-  Over 20 random seeds the random fills themselves spread from 63.39% to
-  73.41%, so the band is narrower than the spread of random keys. The
-  bench runs as `make fill-bench` and in `make signoff`, not as a sign-off
-  bench, since a failing run would stop the coverage and mutant checks.
-- The IR figures are the project's own check on runs slice-r6 and top-r3
-  (run ir-1). The sign-off command's top run feeds the top over its M9
-  pins, not at the bump points that the project's check uses.
+- Neither level is signed off on the current RTL and constraints (see
+  the status above).
+- The top has no layout on the current RTL, which gates its ports with the
+  core reset and holds broadcast commands across a core reset. Its figures
+  of record are still those of sign-off run signoff-top-2 on run top-r3
+  (FAIL), on an older RTL. The last top layout, run top-r11, could not be
+  repaired after routing: a detailed route started again on the routed
+  top stops on pins without an access point (DRT-1231) at untouched
+  flops, whatever the repair changed, and the cause was not found
+  (`runs/top-r11.rst`). Its detailed route stops after six passes and
+  leaves the last violations to the routed repair.
+- The slice's hold margin at FF is small: +2.8 ps in signoff-slice-12.
+- The slice starts at 57.9% of its rows against the specification's 52%
+  (listed miss, `signoff/pending`).
+- The spine's last two M5 strap pairs are left out of the top's east end
+  (run top-r7); the IR drop there was not analysed. The IR figures of the
+  engine are the project's own check on runs slice-r6 and top-r3 (run
+  ir-1); the sign-off command's top run feeds the top over its M9 pins,
+  not at the bump points that the project's check uses.
 - Flat timing has not been run since flat-2 (SS setup -487.5 ps, hold
   -88.5 ps). It keeps only the top's part of each net that crosses a
-  slice's edge, which on `hout_data[167]` leaves out 13.0 fF inside the
-  slice and makes its hold figure about 50 ps too low (runs/top-r4.rst).
-- Sign-off's port check found 13 scan inputs driving slice pins with no
-  buffer (signoff-top-2); the port buffering now covers them, and run
-  top-r6 buffered 75 inputs at placement (66 in top-r5), but no top with
-  it has reached sign-off.
+  slice's edge, which makes its hold figure about 50 ps too low on
+  `hout_data[167]` (`runs/top-r4.rst`).
+- The port buffering of the top's scan inputs (13 drove slice pins with
+  no buffer in signoff-top-2) has not reached a signed-off top.
 - One M3 corner spacing marker (M3.S.6, 19.7 nm against 20 nm) stands in
   top-r3's layout; the router's own corner rule passed it.
-- `make signoff` has not been run from a clean checkout. Its steps were
-  run one by one on the build, as recorded in
-  [runs/signoff.rst](runs/signoff.rst).
-- Mutants: the sign-off draws catch 90% and 95% at both levels (CI at
-  commit 4c50c78). Survivors are listed in
-  [runs/signoff.rst](runs/signoff.rst); none was proved equivalent by a
-  tool.
+- The kit-update ECO of the slice (run kit-eco-5, on slice-r15) left 4
+  router shorts around one spot after its first round; its second round
+  and sign-off have not run, and the ECO's sign-off of record is
+  signoff-slice-eco-2 (FAIL on four nets without wires). The top's ECO
+  has never run.
+- The fill bench misses its 5-point band on one of eight patterns
+  (consecutive TEIDs from 0x12345678, 5.53 points under the random mean);
+  over 20 random seeds the random fills spread from 63.39% to 73.41%. It
+  runs as `make fill-bench` and in `make signoff`, not as a sign-off bench.
+- Mutants: the sign-off draws catch 27 of 30 of all mutants and 19 of 20
+  of the control mutants at each level (run bench-m4). The survivors of
+  that draw are listed in [runs/bench-m4.rst](runs/bench-m4.rst) with
+  reasons read from the RTL; top 2 (slice 4's failure record) and top 6
+  (slice 0's realign shift) have none yet, none was traced in simulation or proved equivalent by a tool, and
+  no test was added for them.
+- `make signoff` has not been run from a clean checkout.
 - `signoff/pending` lists every known sign-off miss with its figure.
 
 ## Running
