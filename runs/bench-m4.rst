@@ -129,12 +129,20 @@ none was proved equivalent by a tool, and no test was added for them.
      - as for slice 101 in ``runs/signoff.rst``: the top counts both as
        OK and logs only failures
    * - top 2
-     - slice 4's failure record always loaded into the second place
-     - not found; a weakness of the bench until traced
+     - bit 0 of ``record_kept`` stuck at 1 in one of the two comparators
+       that pick the place of slice 4's failure record
+     - for the second place's comparator, the second place is also loaded
+       when no record is kept, and it is loaded again before it is read;
+       for the first place's, the install into slice 4's full set would
+       log a stale ``FAIL_KEY``, which the bench checks. Which comparator
+       was drawn was not traced
    * - top 6
-     - bit 1 of the incoming header length inverted in slice 0's realign
-       shift
-     - not found; a weakness of the bench until traced
+     - bit 1 of the incoming header size (44 or 64 bytes, bit 1 zero in
+       both) inverted in slice 0's realign shift
+     - the shift between IPv4 and IPv6 headers becomes none. From IPv4 to
+       IPv6 the new 64-byte header fills the window; from IPv6 to IPv4 the
+       window held no inner byte, so its valid count is 44 and the second
+       stage clears bytes 44 to 63 whatever the shift
    * - top 21
      - bit 25 of a session way's write data stuck at 1
      - bit 25 lies in the entry's unused field (bits 50 to 0), which

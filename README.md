@@ -141,9 +141,9 @@ timing figures are estimates.
 - Mutants: the sign-off draws catch 27 of 30 of all mutants and 19 of 20
   of the control mutants at each level (run bench-m4). The survivors of
   that draw are listed in [runs/bench-m4.rst](runs/bench-m4.rst) with
-  reasons read from the RTL; top 2 (slice 4's failure record) and top 6
-  (slice 0's realign shift) have none yet, none was traced in simulation or proved equivalent by a tool, and
-  no test was added for them.
+  reasons read from the RTL. None was traced in simulation or proved
+  equivalent by a tool, top 2's reason depends on which of two
+  comparators was drawn, and no test was added for them.
 - `make signoff` has not been run from a clean checkout.
 - `signoff/pending` lists every known sign-off miss with its figure.
 
