@@ -534,7 +534,7 @@ width follows from the area.
 .. figure:: images/slice_layout.png
    :width: 100%
 
-   The routed slice of run slice-r15 (signed off) with its nine SRAMs (left) and the
+   The routed slice of run slice-r16 (signed off) with its nine SRAMs (left) and the
    standard-cell area in 5 um bins (right), drawn from its DEF by
    ``make pictures`` (``scripts/layout_picture.py``), a generated picture.
 

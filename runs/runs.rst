@@ -550,3 +550,13 @@ without taps and macros.
      - 4 (router)
      - 5,122 um2
      - kit-eco-5.rst
+   * - slice-r16
+     - slice
+     - the slice by make from synthesis in an empty build folder on the constraints with the clock gates' test enables held at 0 in shift mode, at slice-r15's thread counts; repeats slice-r15 figure for figure; sign-off run signoff-slice-13 SIGNOFF PASS
+     - +29.6 ps
+     - 0.0 ps
+     - +4.2 ps (FF), +17.9 ps (SS)
+     -
+     - 0 (router)
+     - 5,118 um2
+     - slice-r16.rst

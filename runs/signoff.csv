@@ -7,7 +7,7 @@ tre_slice,cell_area_um2,5118.27
 tre_slice,core_area_um2,16254.5
 tre_slice,die_area_um2,17043.9
 tre_slice,excepted_endpoints,0
-tre_slice,exceptions,2
+tre_slice,exceptions,3
 tre_slice,hold_slack_ns,0.002781
 tre_slice,period_ns,1
 tre_slice,power_mw,50.0725

@@ -522,6 +522,19 @@ Slice, signoff-slice-10 to signoff-slice-12
   DRC and LVS clean, IR drop 0.82% (VDD) and 0.72% (VSS), 50.07 mW. The
   figures are in runs/signoff.csv and runs/slice-r15.rst.
 
+Slice, signoff-slice-13
+-----------------------
+
+``signoff run signoff/tre_slice.toml --record -j 8`` judged run slice-r16
+(runs/slice-r16.rst), the slice rebuilt on the constraints that hold the
+clock gates' test enables at 0 in shift mode: **SIGNOFF PASS**, 28
+passed. Setup +29.6 ps at SS, hold +2.8 ps at FF, +18.0 ps at SS and
++9.4 ps at TT in both modes, no slew pin, routing, DRC and LVS clean, IR
+drop 0.82% (VDD) and 0.72% (VSS), 50.07 mW; in shift mode no register
+clock pin without a clock and no unconstrained endpoint. It is the slice's
+sign-off of record; signoff-slice-12 read the earlier shift-mode
+constraints.
+
 Slice kit ECO, signoff-slice-eco-1 and signoff-slice-eco-2
 ----------------------------------------------------------
 

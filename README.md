@@ -21,27 +21,20 @@ middle and up the east strip, and the keep-out is the red square at the
 northeast corner. The routed slice with its cell density is pictured in
 the specification (`doc/spec.rst`, Floorplan).
 
-The design is **not signed off**: neither level has a sign-off run on the
-current RTL and constraints. The slice of record, run slice-r15 (built by
-make from synthesis to the routed repair in run slice-r12, patched in run
-slice-r14 and mended in run slice-r15), had **SIGNOFF PASS** in sign-off
-run signoff-slice-12: setup +29.6 ps at SS, hold +2.8 ps at FF and
-+18.0 ps at SS, no pin over the slew limit, 0 router violations, DRC and
-LVS clean, IR drop 0.82% on VDD and 0.72% on VSS, 50.1 mW
-(`runs/slice-r15.rst`). That run read shift-mode constraints that held
-the clock gates' test enables at 1, under which the registers behind
-clock gates had no clock in shift mode, so its shift-mode figures cover
-only the ungated registers. The constraints of both levels now hold those
-test enables at 0 in shift mode; the flow's own analysis did so already
-and read hold +4.2 ps at FF in shift mode on slice-r15. The slice's RTL
-is unchanged. Run slice-r16 rebuilds it by make from synthesis on the
-current constraints, at the thread counts of the slice of record; it had
-not reached its GDS and views when this was written, and has no sign-off.
+The design is **not signed off**: the slice is, the top is not. The
+slice of run slice-r16, built by make from synthesis in an empty build
+folder on the current RTL and constraints, has **SIGNOFF PASS** in
+sign-off run signoff-slice-13: setup +29.6 ps at SS, hold +2.8 ps at FF
+and +18.0 ps at SS in both modes, no pin over the slew limit, 0 router
+violations, DRC and LVS clean, IR drop 0.82% on VDD and 0.72% on VSS,
+50.1 mW, and in shift mode every register clocked and no endpoint
+unconstrained (`runs/slice-r16.rst`). It repeats run slice-r15, the
+slice of the earlier sign-off run signoff-slice-12, figure for figure.
 The top's RTL changed (its ports are gated with the core reset, and
 broadcast commands are held across a core reset), and the top has no
-layout on it; its figures of record are those
-of sign-off run signoff-top-2 on run top-r3 (FAIL), on an older RTL. What
-is open is listed below and in `signoff/pending`.
+routed layout on it; its figures of record are those of sign-off run
+signoff-top-2 on run top-r3 (FAIL), on an older RTL. What is open is
+listed below and in `signoff/pending`.
 
 ## RTL freeze
 
@@ -67,13 +60,13 @@ timing figures are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.0 ns, WNS >= 0 | slice -163.5 ps, 198 endpoints, routed clean and repaired, RTL before the freeze changes | signoff-slice-4 on slice-r6 |
-| | | slice on the current RTL: +29.6 ps, TNS 0, signed off | signoff-slice-12 on slice-r15 |
+| | | slice on the current RTL: +29.6 ps, TNS 0, signed off | signoff-slice-13 on slice-r16 |
 | | | top -131.2 ps, 288 endpoints, on the slices' scan inputs, which are now timed in shift mode only; -38 ps on the update engine | signoff-top-2 on top-r3 |
 | | | flat, top with slices: -487.5 ps, into the slices' scan inputs | flat timing on slice-r6 and top-r3 |
 | hold at FF and SS | >= 0 with 8 ps uncertainty | slice met (+0.9 ps at FF) | signoff-slice-4 on slice-r6 |
-| | | slice on the current RTL: +2.8 ps at FF, +18.0 ps at SS, +9.4 ps at TT, signed off on the earlier constraints, whose shift mode clocked only the registers outside clock gates | signoff-slice-12 on slice-r15 |
+| | | slice on the current RTL: +2.8 ps at FF, +18.0 ps at SS, +9.4 ps at TT, both modes, every register clocked in shift mode, signed off | signoff-slice-13 on slice-r16 |
 | | | top -31.8 ps at SS, from the slices' hout_data into the merge; flat -88.5 ps at SS | signoff-top-2, flat timing |
-| slew at every corner | at most 320 ps | slice: 0 pins over, worst 307.5 ps at SS | signoff-slice-12 on slice-r15 |
+| slew at every corner | at most 320 ps | slice: 0 pins over, worst 307.5 ps at SS | signoff-slice-13 on slice-r16 |
 | fabric clock | 2.5 ns | routed; shift and func setup met at SS | top-r3 |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the constraints; early check passes | ci |
 | port budgets | ingress 450 ps in, egress 500 ps out, AHB-Lite 1.0 ns; scan ports a third of the shift period, shift mode only | in the constraints; early check passes | ci |
@@ -81,14 +74,14 @@ timing figures are estimates.
 | channels between slices | at most 12 um | 5.83 um, routed top | top-r3 |
 | SLVT share at each level | at most 32% | slice 2.0%, top 3.3% (routed netlists) | slice-r6, top-r3 |
 | static IR drop per rail, engine | at most 3% (top 2.0%, slice 1.0%) | VDD 2.44% (top 1.70% + slice 0.74%), VSS 2.44% (1.66% + 0.78%) at TT and the workload's power | ir-1 on slice-r6 and top-r3 |
-| | | slice on the current RTL, the sign-off command's IR check: VDD 0.82%, VSS 0.72% (its limit 1.0%) | signoff-slice-12 on slice-r15 |
+| | | slice on the current RTL, the sign-off command's IR check: VDD 0.82%, VSS 0.72% (its limit 1.0%) | signoff-slice-13 on slice-r16 |
 | keep-out, no cells or M1 to M7 wires | 25 x 25 um | clear | top-r3 |
 | headers per 1,000 cycles | at least 500 | 500 | bench workload |
 | first ingress beat to first egress beat | at most 24 cycles | 21 | bench workload |
 | core cycles per update per slice | at most 64 | 63 | bench workload |
 | table fill at the first FULL, ordered and strided TEIDs | within 5 points of random TEIDs | 7 of 8 patterns within; consecutive TEIDs from 0x12345678 reach 62.70% against 68.23% (5.53 points) | `make fill-bench`, RTL |
 | line and branch coverage from the bench | at least 90% | top 99.6% of lines, 99.3% of branches; slice 100% and 100% | sign-off coverage check in CI at commit 4c50c78 |
-| cells, slice | 26,000 planned, 52,000 ceiling | 22,632 (synthesis), 24,491 placed (slice-r11); 31,310 routed, with 4,207 hold and 1,080 clock buffers, 5,118 um2 (73.5% of the rows); sign-off counts 21,546 without buffers and ties | slice-r15, signoff-slice-12 |
+| cells, slice | 26,000 planned, 52,000 ceiling | 22,632 (synthesis), 24,491 placed (slice-r11); 31,310 routed, with 4,207 hold and 1,080 clock buffers, 5,118 um2 (73.5% of the rows); sign-off counts 21,546 without buffers and ties | slice-r16, signoff-slice-13 |
 | cells, top own logic | 45,000 planned, 90,000 ceiling, raised after the first synthesis because the 13-header egress buffer and the link registers outgrew the first estimate | 45,700 (synthesis), 48,206 placed | top synthesis and placement on the current RTL (top-r5) |
 | cells, engine | 224,000 as placed | 244,134 placed (eight slices of 24,491 and the top's 48,206) | slice-r8, top-r5 |
 | SRAMs | 72 | 72 (nine in each of the eight slices) | slice-r8 |
@@ -102,8 +95,6 @@ timing figures are estimates.
 
 ## What is open
 
-- Neither level is signed off on the current RTL and constraints (see
-  the status above).
 - The top has no layout on the current RTL, which gates its ports with the
   core reset and holds broadcast commands across a core reset. Its figures
   of record are still those of sign-off run signoff-top-2 on run top-r3
@@ -113,7 +104,7 @@ timing figures are estimates.
   flops, whatever the repair changed, and the cause was not found
   (`runs/top-r11.rst`). Its detailed route stops after six passes and
   leaves the last violations to the routed repair.
-- The slice's hold margin at FF is small: +2.8 ps in signoff-slice-12.
+- The slice's hold margin at FF is small: +2.8 ps in signoff-slice-13.
 - The slice starts at 57.9% of its rows against the specification's 52%
   (listed miss, `signoff/pending`).
 - The spine's last two M5 strap pairs are left out of the top's east end
