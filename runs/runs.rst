@@ -560,3 +560,13 @@ without taps and macros.
      - 0 (router)
      - 5,118 um2
      - slice-r16.rst
+   * - top-r12
+     - top
+     - the top from synthesis on the current RTL and slice-r16's views, to global route only; the egress outputs gated with the synchronized core reset miss setup by up to 71 ps after the tree; shift-mode constraint check clean
+     - -32.4 ps (global route), -69.4 ps (tree)
+     - -2.7 ns (global route)
+     - -63.3 ps (SS, global route)
+     - 0
+     - not routed
+     - 9,183 um2 (placed)
+     - top-r12.rst

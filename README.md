@@ -31,8 +31,9 @@ violations, DRC and LVS clean, IR drop 0.82% on VDD and 0.72% on VSS,
 unconstrained (`runs/slice-r16.rst`). It repeats run slice-r15, the
 slice of the earlier sign-off run signoff-slice-12, figure for figure.
 The top's RTL changed (its ports are gated with the core reset, and
-broadcast commands are held across a core reset), and the top has no
-routed layout on it; its figures of record are those of sign-off run
+broadcast commands are held across a core reset), and the top on it has
+been built only to its global route (run top-r12: setup -32.4 ps at SS,
+no overflow); its figures of record are those of sign-off run
 signoff-top-2 on run top-r3 (FAIL), on an older RTL. What is open is
 listed below and in `signoff/pending`.
 
@@ -95,10 +96,15 @@ timing figures are estimates.
 
 ## What is open
 
-- The top has no layout on the current RTL, which gates its ports with the
-  core reset and holds broadcast commands across a core reset. Its figures
-  of record are still those of sign-off run signoff-top-2 on run top-r3
-  (FAIL), on an older RTL. The last top layout, run top-r11, could not be
+- The top on the current RTL, which gates its ports with the core reset
+  and holds broadcast commands across a core reset, has been built only
+  to its global route (run top-r12), and its figures of record are still
+  those of sign-off run signoff-top-2 on run top-r3 (FAIL), on an older
+  RTL. The gating of the egress outputs with the synchronized core reset
+  costs setup: after the tree the 30 worst endpoints are egress outputs,
+  -71.3 ps at SS, through the reset's tree of about 290 loads
+  (`runs/top-r12.rst`); its mend is open. The last routed top, run
+  top-r11 on the earlier RTL, could not be
   repaired after routing: a detailed route started again on the routed
   top stops on pins without an access point (DRT-1231) at untouched
   flops, whatever the repair changed, and the cause was not found
@@ -155,7 +161,8 @@ bad input. It ends with a line `ci: N passed, N failed`.
 
 Results go to `build/`, which is best made a link to a folder outside the
 checkout. `NUM_THREADS` (default 4) pins the thread count of every tool;
-run slice-r8 ran with 8 and run top-r5 with 8, its detailed route with 12.
+the slice of run slice-r16 ran with 8, its patch with 14 and its mend
+with 6 (`runs/slice-r16.rst`), and run top-r11 with 14.
 
 | target | result |
 |---|---|
