@@ -88,10 +88,13 @@ from replaying or losing half of a command: a FIFO whose pointers were reset
 on one side only would replay old entries into the cleared table.
 
 Core reset alone
-   Every header inside the engine is lost. ``ing_ready`` and ``egr_valid``
-   fall with the synchronizer output, which follows the pin at once,
-   because the registers that drive them keep their value until the next
-   edge. The egress data, meta and last are gated with them. The per-slice
+   Every header inside the engine is lost. ``ing_ready`` is gated with
+   the synchronizer output, which follows the pin at once, because the
+   register that drives it keeps its value until the next edge. The
+   egress valid, data, meta and last are gated by a register of the
+   egress port, which the synchronizer output clears at once and which
+   opens one edge after the release, while the output registers are
+   still clear from the reset. The per-slice
    command queues, the counters and the failure log are
    cleared. After the release every slice clears its session table in 256
    cycles, and ``ing_ready`` rises when all slices have finished. The fabric

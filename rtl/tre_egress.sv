@@ -170,12 +170,36 @@ module tre_egress #(
     end
   end
 
-  // Close the port with the reset itself, which falls at once, since the
-  // output registers keep their beat until the next edge.
-  assign egr_valid = output_valid && rst_n;
-  assign egr_data = rst_n ? output_beat.data : '0;
-  assign egr_meta = rst_n ? output_beat.meta : '0;
-  assign egr_last = output_beat.last && rst_n;
+  // Close the port at once when the reset falls, since the output
+  // registers keep their beat until the next edge. The port's own reset
+  // register clears with the synchronized reset and opens one edge after
+  // it, so that the port's gates hang on a short net of their own and not
+  // on the reset's tree through the core. In that edge the output
+  // registers are still clear from the reset, so the port shows what it
+  // would show gated with the reset itself.
+  logic port_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_open <= 1'b0;
+    end else begin
+      port_open <= 1'b1;
+    end
+  end
+
+  // in the edge before the port opens, the output registers are clear
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && !port_open) begin
+      assert (!output_valid && output_beat == '0);
+    end
+  end
+`endif
+
+  assign egr_valid = output_valid && port_open;
+  assign egr_data = port_open ? output_beat.data : '0;
+  assign egr_meta = port_open ? output_beat.meta : '0;
+  assign egr_last = output_beat.last && port_open;
 
   // return the header's credit
   always_ff @(posedge clk) begin

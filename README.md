@@ -50,6 +50,7 @@ failing test, and are listed here.
 | Slice and way hashes work on the scrambled key of the interface document, section "Slice selection and way hashes"; the command path registers the key before it hashes, a cycle more before each probe pass. | Review row P1, raised to serious: consecutive TEIDs all went to one slice and filled it poorly. |
 | Each session way registers the write enable, address and entry beside its SRAM and writes at the next token edge; the record token of a commit moves two cycles later with it. | Sign-off run signoff-slice-4: the worst slice paths ran from the update unit through the write-entry mux across the slice into the SRAM write data. |
 | `ing_ready` and the egress valid, data, meta and last are gated with the synchronized core reset. | A core reset took one more beat at each port at the edge after `core_rst_n` fell (bench run core_reset). |
+| The egress outputs are gated by a port register of their own, cleared with the synchronized core reset at once and opened one edge after its release, when the output registers are still clear (an assertion in the egress holds them so). | Run top-r12: with the synchronized core reset itself on the egress gates, the 30 worst endpoints were egress outputs, -71.3 ps at SS after the tree, through the reset's tree across the core. |
 | A broadcast command waits until no slice has a command queued or in hand; the slices' reset register and the ingress and dispatch slot phases are held out of a core reset for four cycles after it is sent. | A core reset during a broadcast left the slices with different templates or staging registers (bench run core_reset). |
 
 ## Targets
