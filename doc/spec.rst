@@ -645,16 +645,16 @@ against a held wire makes the nets that it names lose their wires, and
 those are routed again on their kept guides, for at most two rounds.
 
 The top's routed repair repairs slew, setup and hold on the extracted
-wires as the slice's does, and then routes as the mend stage does: the
-nets whose pins the repair changed or moved, and those that the route
-stage's last violations name, lose their wires and keep their guides,
-while every other net keeps its wires and has its guide set aside. In
-run top-r5 every net kept its guide, the router routed them all afresh,
-and setup went from +11.6 ps on the estimates to -121.4 ps. A pin without
-an access point (DRT-1231), which the router met on scan enable pins of
-flops that the repair had not touched, makes every net of its cell lose
-its wires and get its guide back before the route starts again, for at
-most eight starts. A net with pins but neither wires nor a guide after
+wires as the slice's does. The nets whose pins it changed or moved are
+routed globally again; then every net with a guide loses its wires and is
+routed again in detail on its guide, for at most 19 passes, as in the
+slice's patch stage: the route stage's global routes keep the new wires
+of the other nets near the old ones. Started again on the routed top with
+the other nets' wires kept, the router stopped on pins without an access
+point (DRT-1231) of nets whose wires it kept, whatever it was asked to
+route (run top-r11); with every wire off it starts as the route stage
+does. In run top-r5, whose route also took every net afresh, setup went
+from +11.6 ps on the repair's estimates to -121.4 ps. A net with pins but neither wires nor a guide after
 the global route is routed globally on its own, and a net with pins left
 without a wire stops the stage.
 

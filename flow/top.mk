@@ -37,12 +37,12 @@ top-grt: $(TOP)/grt.odb
 TOP_TIMING := $(TOP_FLOW) flow/top/corners.tcl constraints/tre_top.sdc $(TOP_SLICE_LIBS)
 $(eval $(call openroad_stage,tre_top,repair,flow/top/repair.tcl,$(TOP_TIMING) $(TOP)/grt.odb))
 $(eval $(call openroad_stage,tre_top,route,flow/top/detail.tcl,$(TOP_TIMING) $(TOP)/repair.odb))
-$(TOP)/route.spef $(TOP)/reports/route_drc.rpt: $(TOP)/route.odb
+$(TOP)/route.spef: $(TOP)/route.odb
 	@test -f $@
 
-# repair on the extracted wires, with a detailed route of the changed nets,
-# which gives the final database, DEF, netlist and parasitics
-$(eval $(call openroad_stage,tre_top,eco,flow/top/eco.tcl,flow/eco_steps.tcl flow/eco_checks.tcl $(TOP_TIMING) $(TOP)/route.odb $(TOP)/route.spef $(TOP)/reports/route_drc.rpt))
+# repair on the extracted wires, then a detailed route of every net on its
+# guide, which gives the final database, DEF, netlist and parasitics
+$(eval $(call openroad_stage,tre_top,eco,flow/top/eco.tcl,flow/eco_steps.tcl flow/eco_checks.tcl $(TOP_TIMING) $(TOP)/route.odb $(TOP)/route.spef))
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/eco.odb
 	@test -f $@
 

@@ -38,7 +38,7 @@ puts "eco: [llength $::tree_cells] tree buffers held"
 
 # Repair slew with margin, since the new wires of buffered nets are only
 # estimated here. Setup aims at the slice's routed-repair margin, since the
-# route of the changed nets moves the wires that it was made on (run
+# detailed route after it moves the wires that it was made on (run
 # top-r5: +11.6 ps after repair, -121.4 ps after the route). Then setup at
 # SS, hold at SS and FF in both modes with the kit's delay cells, slew again
 # for the delay cells, and setup once more.
@@ -66,33 +66,38 @@ repair_hold_both_modes read_mode
 report_corners "repaired" func
 puts "eco: repaired, [sta::max_slew_violation_count] pins over the slew limit"
 
-# Legalize only new and resized cells; the others keep their place and wires.
+# Legalize only new and resized cells; the others keep their place.
 legalize_changed $masters
 
 # take the wires off the nets whose pins changed or moved, and route them globally
 set after [net_pins]
-set rerouted [take_off_changed $before $after]
-# The route stage stops after a fixed number of passes: take the wires
-# off the nets that its violations name too.
-set handle [open $report_dir/route_drc.rpt]
-set text [read $handle]
-close $handle
-set offending {}
-foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco: the route stage's violation names net $name, which does not exist"
-  }
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-  lappend offending $name
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets to route again, [llength [lsort -unique $offending]] of them named by the route stage's violations"
+set changed [take_off_changed $before $after]
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $changed nets changed"
 global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/eco_congestion.rpt
 guide_bare_nets $report_dir/eco_congestion_bare.rpt
-keep_unrouted_guides
+
+# Route every net again in detail on its guides: the route stage's global
+# routes for the nets that the repair left alone, new ones for the changed
+# nets. In run top-r11 the router, started again on the routed top with
+# the other nets' wires kept, stopped on pins without an access point
+# (DRT-1231) of nets whose wires it kept, whatever it was asked to route;
+# with every wire off it starts as the route stage does, and the guides
+# keep the new wires near the old ones. A net without a guide keeps its
+# wires.
+set taken 0
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[llength [$net getGuides]]} {
+    odb::dbWire_destroy [$net getWire]
+    incr taken
+  } else {
+    incr kept
+  }
+}
+puts "eco: wires taken off $taken nets to route on their guides, $kept without a guide keep theirs"
 
 # fill
 filler_placement $fill_cells
@@ -100,11 +105,8 @@ check_placement
 global_connect
 check_supply
 
-# Route the changed nets in detail. The router can stop on a pin that has
-# no access point (DRT-1231), on a net that the repair did not touch (three
-# times in run top-r11); the wires of every net of that pin's cell then
-# come off, those nets get their kept guides back, and it runs again.
-set violations [route_changed $report_dir/eco_drc.rpt 8 2]
+# Route in detail until no violation is left, at most 19 passes.
+set violations [route_detail $report_dir/eco_drc.rpt 19]
 puts "eco: $violations router violations"
 check_routed $build_dir/eco_open.odb
 check_placement
