@@ -570,3 +570,13 @@ without taps and macros.
      - not routed
      - 9,183 um2 (placed)
      - top-r12.rst
+   * - top-r13
+     - top
+     - the top from synthesis on the egress port register's RTL and slice-r16's views; repair stage, detailed route to its pass limit, 7 violations; routed repair with every net routed again on its guide
+     - -34.8 ps routed (-12.6 ps after repair)
+     - -1.0 ns routed
+     - -14.4 ps (FF, routed)
+     - 0
+     - 7 (router, route stage)
+     - 11,736 um2 (routed)
+     - top-r13.rst

@@ -1,0 +1,154 @@
+Top with the egress port's own reset register, run top-r13
+==========================================================
+
+Run top-r13 builds the top by make from synthesis on the RTL of commit
+2b589ac, in which the egress outputs are gated by a register of the
+egress port (``u_egress.port_open``) in place of the synchronized core
+reset itself, on the views of run slice-r16 (SIGNOFF PASS in sign-off
+run signoff-slice-13). Run top-r12 had found the 30 worst endpoints at
+those outputs, -71.3 ps at SS after the tree, through the core reset's
+tree across the core. The chain, alone on the machine but for one CI
+run during the repair stage::
+
+    make NUM_THREADS=10 top-grt
+    make NUM_THREADS=8 top-repair
+    make NUM_THREADS=14 top-route
+
+Stages to the repair
+--------------------
+
+::
+
+    synth: 45841 cells, 16241 flops, 24 clock gates, SLVT 10.4%, area 7607 um2 with macros
+    scan: swapped 16236 flops
+    place: 48518 cells of the top, 9132 um2, 36.2% of 25203 um2 of rows
+    place: 620.04 s, 3770440 KB peak
+    cts: 4256 tree buffers
+    cts: core_clk ss: 15693 registers, insertion 378.6 to 833.7 ps, mean 799.2 ps, spread 455.1 ps
+    cts: slices up to 12.6 ps off the spine's registers, with 408.0 ps of slice latency
+    cts: check_setup clean in func mode, 31 endpoints fed only by the cut scan inputs
+    cts: placed, func ss: setup WNS -24.6 ps, TNS -24.6 ps, hold WNS -1.5 ps, TNS -1.5 ps
+    cts: placed, func ff: setup WNS 192.1 ps, TNS 0.0 ps, hold WNS -5.5 ps, TNS -38.7 ps
+    cts: check_setup clean in shift mode, 0 endpoints fed only by the cut scan inputs
+    cts: placed, shift ss: setup WNS 245.6 ps, TNS 0.0 ps, hold WNS -1.5 ps, TNS -1.5 ps
+    cts: 790.07 s, 4117060 KB peak
+    grt: total overflow 0
+    grt: func ss: setup WNS -36.4 ps, TNS -1368.6 ps, hold WNS -68.3 ps, TNS -24761.7 ps
+    grt: func ff: setup WNS 146.0 ps, TNS 0.0 ps, hold WNS -48.1 ps, TNS -22635.9 ps
+    grt: shift ss: setup WNS 248.0 ps, TNS 0.0 ps, hold WNS -68.3 ps, TNS -24974.9 ps
+    grt: 329.22 s, 3085220 KB peak
+    repair: after setup repair, func SS: setup WNS 10.1 ps, TNS 0.0 ps, hold WNS -68.3 ps, TNS -24761.7 ps
+    repair: after hold repair, func SS: setup WNS 10.1 ps, TNS 0.0 ps, hold WNS 5.2 ps, TNS 0.0 ps
+    repair: after hold repair, func FF: setup WNS 174.1 ps, TNS 0.0 ps, hold WNS 5.0 ps, TNS 0.0 ps
+    repair: repaired, func SS: setup WNS -12.6 ps, TNS -19.2 ps, hold WNS 4.0 ps, TNS 0.0 ps
+    repair: repaired, func FF: setup WNS 172.9 ps, TNS 0.0 ps, hold WNS -3.0 ps, TNS -16.5 ps
+    repair: repaired, shift SS: setup WNS 253.4 ps, TNS 0.0 ps, hold WNS -10.2 ps, TNS -10.2 ps
+    repair: repaired, shift FF: setup WNS 377.5 ps, TNS 0.0 ps, hold WNS -3.0 ps, TNS -18.1 ps
+    repair: 2159.40 s, 5508936 KB peak
+
+- After the tree, on placement parasitics, setup at SS is -24.6 ps on one
+  endpoint (TNS -24.6 ps), against -69.4 ps and TNS -14.9 ns in run
+  top-r12 on the same flow. No egress output is among the misses; the
+  shift mode's setup is +245.6 ps, against -40.9 ps in top-r12.
+- The port register's release is timed as a recovery check from the
+  synchronizer: +534.4 ps at SS on the repair stage's global routes
+  (group ``asynchronous`` of ``reports/repair_func.setup.rpt``).
+- After the repair's second global route the two misses at SS are
+  ``u_egress.head_beat[160]`` (-12.6 ps) and ``head_beat[174]``
+  (-2.1 ps); hold at FF misses by up to 3.0 ps at
+  ``u_merge.column_data[2][*]`` and two scan inputs, and one shift-mode
+  endpoint misses by 10.2 ps at SS. These are left to the routed repair.
+- The repair stage took 2,159 s on eight threads, against 9,444 s in run
+  top-r11, which ran beside other runs.
+- The same repair stage, run as a trial on a copy of run top-r12's global
+  routes (the RTL before the port register, three threads, 40 min, its
+  hold repair 21 min of it), met the egress class too: +10.6 ps at SS
+  after its setup repair, and after its second global route setup
+  +3.2 ps at SS in functional mode and +41.3 ps in shift mode, hold
+  -1.5 ps at SS and -4.4 ps at FF. So the repair stage alone mends the
+  egress class on global routes; what the port register gains there is
+  shift mode's setup (+253.4 ps against +41.3 ps) and the tree stage's
+  figures above, while top-r13's functional setup after the second global
+  route (-12.6 ps, at ``u_egress.head_beat``) is worse than the trial's.
+
+Detailed route
+--------------
+
+The route stage's global route had no overflow. Its detailed route, on
+fourteen threads with nothing else running, stopped after its passes at
+7 violations. The router's own counts by pass, with each pass's
+elapsed time::
+
+    31990  16 min 42 s
+     5511  20 min 00 s
+     4393  19 min 01 s
+      360  16 min 10 s
+      136  10 min 19 s
+       56   7 min 06 s
+        7   6 min 52 s
+
+Six of the 7 lie within 0.5 um of (406.5, 184.3) um, at the spine's east
+end, between the gated clocks of the egress entries
+(``u_egress.g_entry[*].entry_clk`` and their tree nets) and their
+neighbours on M2, M4, M5 and M6 (5 metal spacing, 2 shorts in all); the
+seventh is an M3 spacing between VSS and ``scan_en_tree_1_657`` at
+(384.8, 182.5) um.
+
+Stage's end::
+
+    reports: route func SS: setup WNS -34.8 ps, TNS -988.6 ps, hold WNS 1.8 ps, TNS 0.0 ps
+    reports: route func FF: setup WNS 137.9 ps, TNS 0.0 ps, hold WNS -14.4 ps, TNS -327.2 ps
+    reports: route shift SS: setup WNS 239.2 ps, TNS 0.0 ps, hold WNS 1.8 ps, TNS 0.0 ps
+    reports: route shift FF: setup WNS 388.2 ps, TNS 0.0 ps, hold WNS -14.4 ps, TNS -327.2 ps
+    reports: route 7 router violations
+    reports: route 77971 cells, 4310 clock buffers, 25098 hold cells, 99463 fill, cell area 11736 um2, 46.6% of the rows
+    route: 6590.80 s, 26860592 KB peak
+
+- Setup at SS on the extracted wires: the worst endpoints are the egress
+  head register's data bits, ``u_egress.head_beat[*]`` (-34.8 ps to about
+  -19.6 ps among the 20 worst), on the path from the ``egr_ready`` port
+  (450 ps of input delay) through the head register's load enable, whose
+  last buffer drives 63 loads. After the repair stage the same path read
+  -12.6 ps on global routes.
+- Hold at FF: -14.4 ps at the scan input of
+  ``u_egress.g_entry[15].entry[170]``, -10.9 ps at a data input of
+  ``g_entry[11]``.
+- Slew: 103 pins over the limit at SS in the stage's report, the worst
+  ``_42026_/Y`` at 477.8 ps.
+- The recovery check of the port register from the synchronizer is met by
+  a wide margin (its hold-side removal check: +183.5 ps at FF).
+
+Routed repair
+-------------
+
+The routed repair (``make NUM_THREADS=14 top-eco``, flow of commit
+ad1b9e5) read ``route.odb`` and its SPEF, then repaired on the extracted
+wires and its estimates for the changed nets, in 7 minutes::
+
+    eco: routed, func SS: setup WNS -34.8 ps, TNS -988.6 ps, hold WNS 1.8 ps, TNS 0.0 ps
+    eco: routed, 103 pins over the slew limit
+    eco: slew repaired, 0 pins over the slew limit
+    eco: setup repaired, func SS: setup WNS 50.0 ps, TNS 0.0 ps, hold WNS -3.9 ps, TNS -7.1 ps
+    eco: hold repaired, func SS: setup WNS 50.0 ps, TNS 0.0 ps, hold WNS 5.3 ps, TNS 0.0 ps
+    eco: hold repaired, func FF: setup WNS 193.8 ps, TNS 0.0 ps, hold WNS 5.0 ps, TNS 0.0 ps
+    eco: repaired, func SS: setup WNS 50.0 ps, TNS 0.0 ps, hold WNS 5.3 ps, TNS 0.0 ps
+    eco: repaired, func FF: setup WNS 193.8 ps, TNS 0.0 ps, hold WNS 5.0 ps, TNS 0.0 ps
+    eco: repaired, 0 pins over the slew limit
+    eco: 849 cells added, 2320 nets changed
+    eco: every net with pins has wires or a guide
+    eco: wires taken off 77475 nets to route on their guides, 0 without a guide keep theirs
+
+With every wire off, the detailed route started as the route stage's
+did, with no stop on a pin without an access point (DRT-1231). The
+router's counts by pass, with each pass's elapsed time::
+
+    32096  13 min 58 s
+     5548  17 min 55 s
+     4561  16 min 22 s
+      288  13 min 53 s
+      103  10 min 34 s
+       57   7 min 19 s
+       17  14 min 19 s
+
+From its eighth pass on, the router ran on one thread.
+Its eighth pass left 10 violations in 8 min 21 s.

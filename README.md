@@ -30,10 +30,13 @@ violations, DRC and LVS clean, IR drop 0.82% on VDD and 0.72% on VSS,
 50.1 mW, and in shift mode every register clocked and no endpoint
 unconstrained (`runs/slice-r16.rst`). It repeats run slice-r15, the
 slice of the earlier sign-off run signoff-slice-12, figure for figure.
-The top's RTL changed (its ports are gated with the core reset, and
-broadcast commands are held across a core reset), and the top on it has
-been built only to its global route (run top-r12: setup -32.4 ps at SS,
-no overflow); its figures of record are those of sign-off run
+The top's RTL changed (its ports are gated with the core reset, by a
+register of the egress port at the egress, and broadcast commands are
+held across a core reset). Run top-r13 builds the top on it to a detailed
+route (setup -34.8 ps at SS, hold -14.4 ps at FF, 7 router violations);
+its routed repair, which met +50.0 ps setup and +5.0 ps hold on its
+estimates and routes every net again, had not finished when this was
+written. The top's figures of record are still those of sign-off run
 signoff-top-2 on run top-r3 (FAIL), on an older RTL. What is open is
 listed below and in `signoff/pending`.
 
@@ -97,20 +100,17 @@ timing figures are estimates.
 
 ## What is open
 
-- The top on the current RTL, which gates its ports with the core reset
-  and holds broadcast commands across a core reset, has been built only
-  to its global route (run top-r12), and its figures of record are still
-  those of sign-off run signoff-top-2 on run top-r3 (FAIL), on an older
-  RTL. The gating of the egress outputs with the synchronized core reset
-  costs setup: after the tree the 30 worst endpoints are egress outputs,
-  -71.3 ps at SS, through the reset's tree of about 290 loads
-  (`runs/top-r12.rst`); its mend is open. The last routed top, run
-  top-r11 on the earlier RTL, could not be
-  repaired after routing: a detailed route started again on the routed
-  top stops on pins without an access point (DRT-1231) at untouched
-  flops, whatever the repair changed, and the cause was not found
-  (`runs/top-r11.rst`). Its detailed route stops after six passes and
-  leaves the last violations to the routed repair.
+- The top on the current RTL has no sign-off run. Run top-r13 routed it
+  (`runs/top-r13.rst`): the route stage left 7 router violations, six at
+  the spine's east end between the egress entries' gated clocks, and
+  read setup -34.8 ps at SS on the path from `egr_ready` into the egress
+  head register, hold -14.4 ps at FF and 103 pins over the slew limit.
+  Its routed repair takes every wire off and routes every net again on
+  its guide, since a route of the changed nets alone on the routed top
+  stopped on pins without an access point (DRT-1231) in run top-r11;
+  in top-r13 it started with no such stop and stood at 10 violations
+  after eight passes, the last of them on one thread. Its result, the
+  top's GDS and its sign-off run are open.
 - The slice's hold margin at FF is small: +2.8 ps in signoff-slice-13.
 - The slice starts at 57.9% of its rows against the specification's 52%
   (listed miss, `signoff/pending`).
@@ -163,7 +163,8 @@ bad input. It ends with a line `ci: N passed, N failed`.
 Results go to `build/`, which is best made a link to a folder outside the
 checkout. `NUM_THREADS` (default 4) pins the thread count of every tool;
 the slice of run slice-r16 ran with 8, its patch with 14 and its mend
-with 6 (`runs/slice-r16.rst`), and run top-r11 with 14.
+with 6 (`runs/slice-r16.rst`), and run top-r13 with 10 to its global
+route, 8 for its repair and 14 for its routes (`runs/top-r13.rst`).
 
 | target | result |
 |---|---|
@@ -172,7 +173,8 @@ with 6 (`runs/slice-r16.rst`), and run top-r11 with 14.
 | `make slice-patch` | patch of the last misses with a route of every guided net on its kept guides, then the mend stage, `final.odb`, `final.def`, `final.spef` |
 | `make slice-mend` | mend of the misses the patch leaves, a cell beside each and a route of their nets alone, `mend.odb` |
 | `make slice-gds`, `make slice-views` | slice GDS; LEF abstract, Liberty at SS, TT and FF, netlist |
-| `make top-route`, `make top-gds` | routed top and its GDS with the slice GDS merged in |
+| `make top-route` | routed top with fill, `route.odb`, `route.spef` |
+| `make top-eco`, `make top-gds` | repair on the routed top, with a new route of every net on its guide, `final.odb`, `final.def`, `final.spef`; its GDS with the slice GDS merged in |
 | `make top-timing` | top timing at SS and FF in both modes, one corner a session |
 | `make flat-timing` | flat timing of top and slices in OpenSTA, SPEF per slice instance |
 | `make ir-drop` | static drop of the slice and of the top, added per rail |
