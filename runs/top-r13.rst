@@ -115,6 +115,9 @@ Stage's end::
   ``g_entry[11]``.
 - Slew: 103 pins over the limit at SS in the stage's report, the worst
   ``_42026_/Y`` at 477.8 ps.
+- The README's top picture is drawn from this stage's ``route.odb``
+  (DEF by ``scripts/write_def.tcl``, picture by
+  ``scripts/layout_picture.py``).
 - The recovery check of the port register from the synchronizer is met by
   a wide margin (its hold-side removal check: +183.5 ps at FF).
 

@@ -12,9 +12,11 @@ session-update engine.
 
 ![Routed top level: eight slices around the spine](doc/images/top_layout.png)
 
-The routed top of run top-r3 with the routed slice of run slice-r6 drawn
-inside each instance, 439.3 x 394.5 um, drawn by `make pictures`
-(`scripts/layout_picture.py`) from the DEFs, a generated picture. SRAMs
+The top of run top-r13 as its route stage left it (before the routed
+repair), with the routed slice of run slice-r16 drawn inside each
+instance, 439.3 x 394.5 um, a generated picture: `scripts/write_def.tcl`
+wrote the DEF of `route.odb`, and `scripts/layout_picture.py` drew it as
+`make pictures` does with `TOP_DEF` set to that DEF. SRAMs
 are orange, logic cells blue, fill and taps light grey, M1 to M7 wires
 thin grey; the M8 and M9 mesh is left out. The spine runs across the
 middle and up the east strip, and the keep-out is the red square at the
