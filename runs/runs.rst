@@ -572,11 +572,11 @@ without taps and macros.
      - top-r12.rst
    * - top-r13
      - top
-     - the top from synthesis on the egress port register's RTL and slice-r16's views; repair stage, detailed route to its pass limit, 7 violations; routed repair with every net routed again on its guide
-     - -34.8 ps routed (-12.6 ps after repair)
-     - -1.0 ns routed
-     - -14.4 ps (FF, routed)
+     - the top from synthesis on the egress port register's RTL and slice-r16's views; repair stage, detailed route to its pass limit (7 violations), routed repair with every net routed again on its guide to 0 violations and 0 slew pins
+     - -44.9 ps after the routed repair, 3 endpoints (-34.8 ps routed, -12.6 ps after repair)
+     - -90.9 ps after the routed repair
+     - -13.2 ps (FF, 1 endpoint, after the routed repair)
      - 0
-     - 7 (router, route stage)
-     - 11,736 um2 (routed)
+     - 0 (router)
+     - 11,736 um2 (routed, before the routed repair)
      - top-r13.rst

@@ -153,5 +153,30 @@ router's counts by pass, with each pass's elapsed time::
        57   7 min 19 s
        17  14 min 19 s
 
-From its eighth pass on, the router ran on one thread.
-Its eighth pass left 10 violations in 8 min 21 s.
+       10   8 min 21 s
+       10   7 min 52 s
+        0  17 min 09 s
+
+From its eighth pass on, the router ran on one thread. It reached 0
+violations in its tenth pass, 2 h 20 min after it started. Stage's end::
+
+    eco: 0 router violations
+    eco: every net with pins has wires
+    reports: eco func SS: setup WNS -44.9 ps, TNS -90.9 ps, hold WNS 2.1 ps, TNS 0.0 ps
+    reports: eco func FF: setup WNS 224.9 ps, TNS 0.0 ps, hold WNS -13.2 ps, TNS -13.2 ps
+    reports: eco shift SS: setup WNS 253.3 ps, TNS 0.0 ps, hold WNS 2.1 ps, TNS 0.0 ps
+    reports: eco shift FF: setup WNS 388.7 ps, TNS 0.0 ps, hold WNS -13.2 ps, TNS -13.2 ps
+    reports: eco 0 pins over the slew limit
+    reports: eco 0 router violations
+    eco: 8785.99 s, 28332476 KB peak
+
+- Setup at SS on the extracted wires misses at three endpoints only:
+  ``u_egress.head_beat[43]`` (-44.9 ps), ``head_beat[140]`` (-39.7 ps)
+  and ``head_beat[252]`` (-6.3 ps); the next endpoint has +42.5 ps. The
+  worst path runs from ``egr_ready`` through the head register's load
+  enable into a kit delay cell that the hold repair put on a net with
+  three loads (``hold35817``, HB4xp67, 305 ps of slew at its output and
+  231 ps of delay), so the enable's setup path crosses a hold buffer.
+- Hold at FF misses at one endpoint, the scan input of
+  ``u_egress.g_entry[13].entry[236]`` (-13.2 ps); the next has +0.2 ps.
+- No pin is over the slew limit, and the router left no violation.

@@ -34,11 +34,11 @@ unconstrained (`runs/slice-r16.rst`). It repeats run slice-r15, the
 slice of the earlier sign-off run signoff-slice-12, figure for figure.
 The top's RTL changed (its ports are gated with the core reset, by a
 register of the egress port at the egress, and broadcast commands are
-held across a core reset). Run top-r13 builds the top on it to a detailed
-route (setup -34.8 ps at SS, hold -14.4 ps at FF, 7 router violations);
-its routed repair, which met +50.0 ps setup and +5.0 ps hold on its
-estimates and routes every net again, had not finished when this was
-written. The top's figures of record are still those of sign-off run
+held across a core reset). Run top-r13 builds the top on it by make
+from synthesis through its routed repair: 0 router violations, 0 pins
+over the slew limit, setup -44.9 ps at SS at three endpoints of the
+egress head register (TNS -90.9 ps) and hold -13.2 ps at FF at one scan
+input (`runs/top-r13.rst`). The top's figures of record are still those of sign-off run
 signoff-top-2 on run top-r3 (FAIL), on an older RTL. What is open is
 listed below and in `signoff/pending`.
 
@@ -102,17 +102,16 @@ timing figures are estimates.
 
 ## What is open
 
-- The top on the current RTL has no sign-off run. Run top-r13 routed it
-  (`runs/top-r13.rst`): the route stage left 7 router violations, six at
-  the spine's east end between the egress entries' gated clocks, and
-  read setup -34.8 ps at SS on the path from `egr_ready` into the egress
-  head register, hold -14.4 ps at FF and 103 pins over the slew limit.
-  Its routed repair takes every wire off and routes every net again on
-  its guide, since a route of the changed nets alone on the routed top
-  stopped on pins without an access point (DRT-1231) in run top-r11;
-  in top-r13 it started with no such stop and stood at 10 violations
-  after eight passes, the last of them on one thread. Its result, the
-  top's GDS and its sign-off run are open.
+- The top on the current RTL, run top-r13 (`runs/top-r13.rst`), misses
+  setup at three endpoints of the egress head register (-44.9 ps at SS,
+  on the path from `egr_ready` through a hold delay cell that the routed
+  repair's hold repair put on the load enable's net) and hold at one
+  scan input (-13.2 ps at FF); a mend of these four on the routed top is
+  open. Its routed repair takes every wire off and routes every net
+  again on its guide, since a route of the changed nets alone among kept
+  wires stopped on pins without an access point (DRT-1231) in run
+  top-r11; in top-r13 that route started with no such stop and reached
+  0 violations in ten passes, the last three on one thread (2 h 20 min).
 - The slice's hold margin at FF is small: +2.8 ps in signoff-slice-13.
 - The slice starts at 57.9% of its rows against the specification's 52%
   (listed miss, `signoff/pending`).
