@@ -535,6 +535,57 @@ clock pin without a clock and no unconstrained endpoint. It is the slice's
 sign-off of record; signoff-slice-12 read the earlier shift-mode
 constraints.
 
+Top, signoff-top-3
+------------------
+
+``signoff run signoff/tre_top.toml --record -j 10`` judged run top-r13
+(runs/top-r13.rst), the top on the current RTL after its routed repair,
+with slice-r16's views and GDS::
+
+    SIGNOFF FAIL tre_top (not signed off): 22 passed; failed: gatesim, crossings, routing, drc; open: slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its findings, by check:
+
+- slack: setup -45.1 ps at SS in functional mode, ``egr_ready`` to
+  ``u_egress.head_beat[43]``, 3 of 35,733 endpoints (TNS -91.7 ps); hold
+  -13.2 ps at FF and -5.7 ps at TT in both modes at one endpoint, the
+  scan input of ``u_egress.g_entry[13].entry[236]`` from
+  ``u_egress.read_pointer[19]``. These are the flow's own figures of the
+  routed repair.
+- electrical, port buffers: 291 ports meet logic with no buffer between,
+  ``ahb_hresp`` and every egress output (``egr_valid``, ``egr_last``,
+  ``egr_data``, ``egr_meta``). No pin is over the slew limit. Why the
+  egress outputs have no port buffer in this run was not read.
+- crossings, two fails. In functional mode 24 paths from the ``scan_in``
+  ports into the slices' scan inputs have no crossing entry (the check
+  takes them as asynchronous). In shift mode ``core_rst_n`` reaches the
+  enable pins of 49 clock gates in the egress (``u_egress.g_entry[*]``),
+  which are no flip-flops: in shift mode the reset synchronizer passes
+  the pin, and the gates' test enables are now held at 0 there.
+- gatesim, 0 of 24: on the synthesized netlist, every test fails with its
+  registers started at ones (seed 2), on the slice's assertion
+  ``res_valid == win_valid`` (``tre_rewrite``) in ``u_slice0`` at 4 ns,
+  inside the power-up reset. Read from the RTL, not traced: with every
+  register at one, the record of broadcast sends (``broadcast_sent``,
+  which has no reset so that it bridges a core reset) and the engine's
+  send flag hold the slices' reset register high for the first cycles
+  of the power-up reset, so the slices run on their power-up state until
+  the record empties. signoff-top-2, on the RTL before the broadcast
+  hold, passed its 24 runs.
+- Passed: lock, design, size, placement, structure, grid, equiv, bench,
+  coverage, parasitics, corners, macros, power, lvs, exceptions,
+  constrained, clocks, sdc, ir, rtl.
+- routing and drc failed only on their stale pending rows (the one M3
+  corner spacing of top-r3): the router's wires are clean, and the DRC
+  deck, on 352 of the die's 1,760 windows, judged no marker. Both rows are
+  removed.
+- levels: the slice's report (signoff-slice-13, PASS) counts as changed,
+  since ``rtl/tre_egress.sv``, among the slice configuration's RTL,
+  changed after it; the slice's sign-off was not run again.
+- It took 33 minutes. ``runs/signoff.csv`` was recorded: setup -45.1 ps,
+  hold -13.2 ps, 45,841 synthesized cells, 11,823 um2 of cells, 435.1 mW
+  (the eight slices at their own 50.07 mW each included).
+
 Slice kit ECO, signoff-slice-eco-1 and signoff-slice-eco-2
 ----------------------------------------------------------
 

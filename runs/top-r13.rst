@@ -180,3 +180,16 @@ violations in its tenth pass, 2 h 20 min after it started. Stage's end::
 - Hold at FF misses at one endpoint, the scan input of
   ``u_egress.g_entry[13].entry[236]`` (-13.2 ps); the next has +0.2 ps.
 - No pin is over the slew limit, and the router left no violation.
+
+Stream-out and sign-off
+-----------------------
+
+``make NUM_THREADS=10 top-gds`` wrote the GDS with slice-r16's GDS merged
+in, and ``signoff run signoff/tre_top.toml --record -j 10`` judged it as
+sign-off run signoff-top-3 (runs/signoff.rst)::
+
+    SIGNOFF FAIL tre_top (not signed off): 22 passed; failed: gatesim, crossings, routing, drc; open: slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its slack figures equal the routed repair's own (setup -45.1 ps, hold
+-13.2 ps at FF).
+

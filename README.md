@@ -38,8 +38,10 @@ held across a core reset). Run top-r13 builds the top on it by make
 from synthesis through its routed repair: 0 router violations, 0 pins
 over the slew limit, setup -44.9 ps at SS at three endpoints of the
 egress head register (TNS -90.9 ps) and hold -13.2 ps at FF at one scan
-input (`runs/top-r13.rst`). The top's figures of record are still those of sign-off run
-signoff-top-2 on run top-r3 (FAIL), on an older RTL. What is open is
+input (`runs/top-r13.rst`). Sign-off run signoff-top-3 on it: **SIGNOFF
+FAIL**, 22 passed; routing, DRC (352 of 1,760 windows), LVS, IR and
+power pass; slack, port buffers, two crossing classes and the gate-level
+simulation started at ones fail (`runs/signoff.rst`). What is open is
 listed below and in `signoff/pending`.
 
 ## RTL freeze
@@ -112,6 +114,16 @@ timing figures are estimates.
   wires stopped on pins without an access point (DRT-1231) in run
   top-r11; in top-r13 that route started with no such stop and reached
   0 violations in ten passes, the last three on one thread (2 h 20 min).
+- Sign-off run signoff-top-3 on top-r13 also fails on: 291 ports (every
+  egress output and `ahb_hresp`) with no port buffer; 24 functional-mode
+  paths from `scan_in` into the slices' scan inputs with no crossing
+  entry, and, in shift mode, `core_rst_n` reaching the enables of 49
+  egress clock gates; and the gate-level simulation with registers
+  started at ones, where the slices run during the first cycles of the
+  power-up reset (read from the RTL: the record of broadcast sends,
+  which has no reset, holds the slices' reset register high until it
+  empties). The slice's sign-off was not run again after the egress RTL
+  changed, so the levels check reads it as stale.
 - The slice's hold margin at FF is small: +2.8 ps in signoff-slice-13.
 - The slice starts at 57.9% of its rows against the specification's 52%
   (listed miss, `signoff/pending`).
