@@ -70,12 +70,14 @@ timing figures are estimates.
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.0 ns, WNS >= 0 | slice -163.5 ps, 198 endpoints, routed clean and repaired, RTL before the freeze changes | signoff-slice-4 on slice-r6 |
 | | | slice on the current RTL: +29.6 ps, TNS 0, signed off | signoff-slice-13 on slice-r16 |
-| | | top -131.2 ps, 288 endpoints, on the slices' scan inputs, which are now timed in shift mode only; -38 ps on the update engine | signoff-top-2 on top-r3 |
+| | | top on the current RTL: -45.1 ps, 3 endpoints of the egress head register | signoff-top-3 on top-r13 |
 | | | flat, top with slices: -487.5 ps, into the slices' scan inputs | flat timing on slice-r6 and top-r3 |
 | hold at FF and SS | >= 0 with 8 ps uncertainty | slice met (+0.9 ps at FF) | signoff-slice-4 on slice-r6 |
 | | | slice on the current RTL: +2.8 ps at FF, +18.0 ps at SS, +9.4 ps at TT, both modes, every register clocked in shift mode, signed off | signoff-slice-13 on slice-r16 |
-| | | top -31.8 ps at SS, from the slices' hout_data into the merge; flat -88.5 ps at SS | signoff-top-2, flat timing |
+| | | top on the current RTL: -13.2 ps at FF, -5.7 ps at TT, one scan input in the egress, both modes | signoff-top-3 on top-r13 |
+| | | flat, top with slices: -88.5 ps at SS | flat timing on slice-r6 and top-r3 |
 | slew at every corner | at most 320 ps | slice: 0 pins over, worst 307.5 ps at SS | signoff-slice-13 on slice-r16 |
+| | | top: 0 pins over | signoff-top-3 on top-r13 |
 | fabric clock | 2.5 ns | routed; shift and func setup met at SS | top-r3 |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the constraints; early check passes | ci |
 | port budgets | ingress 450 ps in, egress 500 ps out, AHB-Lite 1.0 ns; scan ports a third of the shift period, shift mode only | in the constraints; early check passes | ci |
