@@ -699,7 +699,11 @@ drivers are BUFx4 and loads 5 fF at both levels.
 Crossings are the command FIFO's Gray pointers and words, the register read
 request and reply, the status bits and the reset synchronizers. Each is
 bounded by ``set_max_delay`` of 1.0 ns without clock latency, with its hold
-check removed.
+check removed. In functional mode the scan inputs are cut and reach the
+slices' scan inputs, which no slice register takes while ``scan_en`` is
+low. In scan shift the reset pins pass the bypassed synchronizers and are
+held steady by the tester, and ``scan_en`` keeps them from every capture
+and clock gate enable.
 
 Test
 ----

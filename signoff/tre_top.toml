@@ -82,7 +82,29 @@ reason = "status level, request and acknowledge toggles and Gray-coded FIFO poin
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n", "u_core_reset.stage2", "u_fab_reset.stage2"]
+modes = ["func"]
 reason = "reset pins into their domain's synchronizer, and each synchronized reset into the other domain's running flag"
+
+# In scan shift, scan_mode bypasses the synchronizers and the tester holds
+# both reset pins steady. scan_en, held high, keeps every scan flop on its
+# scan input and every clock gate open, so a reset pin reaches no capture;
+# the constraints hold the gates' test enables low only so that the timer
+# clocks the registers behind them.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["shift"]
+reason = "reset pins held steady by the tester through the shift, which scan_en keeps from every capture and clock gate enable"
+
+# Scan data into the slices in functional mode: inside each slice scan_en,
+# held low in every functional run, selects every scan flop's data input,
+# so no slice register takes scan_in.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan data, which no slice register takes while scan_en is low"
 
 [[crossing]]
 scheme = "qualified"
