@@ -662,6 +662,22 @@ from +11.6 ps on the repair's estimates to -121.4 ps. A net with pins but neithe
 the global route is routed globally on its own, and a net with pins left
 without a wire stops the stage.
 
+A mend stage follows the top's routed repair, on the wires extracted from
+it in a session of their own. Each output port that a gate drives gets a
+buffer of its own, midway between the gate and the port; the gates that
+close the egress port in a core reset drive the egress outputs, and a
+gate drives ``ahb_hresp``. A kit delay cell on a path under the 10 ps
+setup margin at SS takes the fastest size, from a BUFx4f up, that keeps
+every path through it at the 5 ps hold margin at FF and SS in both
+modes. Hold is then repaired to the 5 ps margin in both modes, and each
+endpoint still under it gets the kit's smallest delay cell beside its
+pin, one more at a time. Only the new and resized cells move. The
+changed nets are routed globally again, and then every net is routed
+again in detail on its guide, as in the routed repair: the new cells
+stand where fill stood, under other nets' wires, and a route of the
+changed nets alone among the kept wires went from 757 violations after
+its first pass to 624 after its second, at 15 minutes a pass.
+
 Timing budgets
 --------------
 

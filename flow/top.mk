@@ -43,13 +43,29 @@ $(TOP)/route.spef: $(TOP)/route.odb
 # repair on the extracted wires, then a detailed route of every net on its
 # guide, which gives the final database, DEF, netlist and parasitics
 $(eval $(call openroad_stage,tre_top,eco,flow/top/eco.tcl,flow/eco_steps.tcl flow/eco_checks.tcl $(TOP_TIMING) $(TOP)/route.odb $(TOP)/route.spef))
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/eco.odb
+
+# the routed repair's wires, extracted in a session of their own
+$(TOP)/extract.sha: flow/top/extract.tcl $(FLOW) $(TOP_FLOW) flow/top/corners.tcl $(TOP_SLICE_LEF) $(TOP)/eco.odb FORCE
+	$(stamp)
+$(TOP)/eco.spef: private TIME_FORMAT = extract: %e s, %M KB peak
+$(TOP)/eco.spef: $(TOP)/extract.sha
+	@mkdir -p $(TOP)/logs
+	@echo "tre_top: extract"
+	DESIGN=tre_top BUILD_DIR=$(TOP) $(TIME) $(OPENROAD) -no_init -exit flow/top/extract.tcl 2>&1 | tee $(TOP)/logs/extract.log | $(PROGRESS)
+
+# mend of the last misses on the routed top: port buffers, delay cells
+# resized on setup misses and added in front of hold misses, with a
+# detailed route of the changed nets; it gives the final database, DEF,
+# netlist and parasitics
+$(eval $(call openroad_stage,tre_top,mend,flow/top/mend.tcl,flow/eco_steps.tcl flow/eco_checks.tcl $(TOP_TIMING) $(TOP)/eco.odb $(TOP)/eco.spef))
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/mend.odb
 	@test -f $@
 
-.PHONY: top-repair top-route top-eco
+.PHONY: top-repair top-route top-eco top-mend
 top-repair: $(TOP)/repair.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
+top-mend: $(TOP)/mend.odb
 
 # Stream-out, with the routed slice's own GDS in place of its abstract.
 # The slice's GDS comes from its own flow, which this target never starts.
