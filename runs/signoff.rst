@@ -586,6 +586,20 @@ Its findings, by check:
   hold -13.2 ps, 45,841 synthesized cells, 11,823 um2 of cells, 435.1 mW
   (the eight slices at their own 50.07 mW each included).
 
+Slice, signoff-slice-14 and signoff-slice-15
+--------------------------------------------
+
+``signoff run signoff/tre_slice.toml --record`` judged run slice-r16 again,
+since ``rtl/tre_egress.sv``, which the slice configuration lists among its
+RTL, changed after signoff-slice-13 (the egress port register), and then
+once more after the bench's power-up guard changed (``tb/tre_tb.sv``).
+Both: **SIGNOFF PASS**, 28 passed, with signoff-slice-13's figures
+(setup +29.6 ps at SS, hold +2.8 ps, 50.07 mW; ``runs/signoff.csv``
+unchanged) and the same four surviving mutants as run bench-m4 (6, 19,
+25 and the control mutant 101). signoff-slice-14 ran with ``-j 6`` in 13
+minutes, signoff-slice-15 with ``-j 4`` beside the top's mend stage in 22
+minutes. signoff-slice-15 is the slice's sign-off of record.
+
 Slice kit ECO, signoff-slice-eco-1 and signoff-slice-eco-2
 ----------------------------------------------------------
 
