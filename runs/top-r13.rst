@@ -193,3 +193,89 @@ sign-off run signoff-top-3 (runs/signoff.rst)::
 Its slack figures equal the routed repair's own (setup -45.1 ps, hold
 -13.2 ps at FF).
 
+
+Mend on the routed top
+----------------------
+
+The mend stage (``make NUM_THREADS=14 top-mend``, flow of commit
+e7c9b8a) extracts the routed repair's database in a session of its own
+(58 s; the parasitics equal the routed repair's ``final.spef`` line for
+line) and mends what sign-off run signoff-top-3 found, on the extracted
+wires and estimates for the changed nets::
+
+    mend: routed, func SS: setup WNS -44.9 ps, TNS -90.9 ps, hold WNS 2.1 ps, TNS 0.0 ps
+    mend: routed, func FF: setup WNS 224.9 ps, TNS 0.0 ps, hold WNS -13.2 ps, TNS -13.2 ps
+    mend: 323 output ports given a buffer
+    mend: hold35817 on the path to u_egress.head_beat[43]$_DFFE_PP_/D (shift mode, -44.9 ps): HB4xp67_ASAP7_75t_R to BUFx4f_ASAP7_75t_L, setup now 8823.612 ps
+    mend: 1 delay cells made faster
+    [INFO RSZ-0046] Found 158 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 158 hold buffers.
+    mend: hold repaired, func SS: setup WNS 42.5 ps, TNS 0.0 ps, hold WNS 6.4 ps, TNS 0.0 ps
+    mend: hold repaired, func FF: setup WNS 240.6 ps, TNS 0.0 ps, hold WNS 5.0 ps, TNS 0.0 ps
+    mend: hold repaired, shift SS: setup WNS 253.3 ps, TNS 0.0 ps, hold WNS 6.4 ps, TNS 0.0 ps
+    mend: hold repaired, shift FF: setup WNS 388.7 ps, TNS 0.0 ps, hold WNS 5.0 ps, TNS 0.0 ps
+    mend: 0 delay cells in front of endpoints under the hold margin
+    mend: 0 pins over the slew limit
+    mend: 481 cells added, 964 nets changed
+    mend: wires taken off 79314 nets to route on their guides, 0 without a guide keep theirs
+
+- The 323 port buffers (counted in ``final.v``) are the 291 outputs that
+  sign-off named (``egr_data``, ``egr_meta``, ``egr_valid``, ``egr_last``
+  and ``ahb_hresp``) and the 32 bits of ``ahb_hrdata``, which it did not
+  name; what drove those was not read. ``ing_ready`` and the scan
+  outputs, which a buffer alone drives, got none.
+- Swapping the HB4xp67 for a BUFx4f took the three setup misses to the
+  next endpoint's +42.5 ps on these estimates, and kept hold through the
+  cell at the margin in both modes (+16.3 ps at FF). The log line names
+  shift mode: the constraints set a global variable ``mode``, which the
+  stage's loop also used, so after the resize's hold checks the loop went
+  on in shift mode. The other two misses share the resized cell, and the
+  functional figures after the loop show all three met.
+- The resizer's hold repair to the 5 ps margin put 158 delay cells in,
+  among them in front of the scan input that missed by 13.2 ps.
+
+The detailed route of every net on its guide, on fourteen threads with
+nothing else running but one CI run in its first 35 minutes, counted by
+pass, with each pass's elapsed time::
+
+    32395  17 min 22 s
+     5408  21 min 49 s
+     4368  17 min 35 s
+      331  14 min 51 s
+      101  10 min 13 s
+       86   8 min 00 s
+       25  23 min 06 s
+       25   9 min 16 s
+        0  17 min 27 s
+
+It reached 0 violations in its ninth pass, 2 h 20 min after it started,
+as the routed repair's route did in its tenth. Stage's end::
+
+    mend: 0 router violations
+    mend: every net with pins has wires
+    reports: mend func SS: setup WNS 40.8 ps, TNS 0.0 ps, hold WNS 4.6 ps, TNS 0.0 ps
+    reports: mend func FF: setup WNS 234.5 ps, TNS 0.0 ps, hold WNS 1.3 ps, TNS 0.0 ps
+    reports: mend shift SS: setup WNS 248.5 ps, TNS 0.0 ps, hold WNS 4.6 ps, TNS 0.0 ps
+    reports: mend shift FF: setup WNS 388.5 ps, TNS 0.0 ps, hold WNS 1.3 ps, TNS 0.0 ps
+    reports: mend 0 pins over the slew limit
+    reports: mend 323 port buffers, 1 delay cells made faster, 0 delay cells added
+    reports: mend 0 router violations
+    mend: 9776.24 s, 28406440 KB peak
+
+- Setup at SS: +40.8 ps, at ``ingress_select[2]``; the egress head
+  register is no longer among the 20 worst endpoints.
+- Hold at FF: +1.3 ps at the scan input of
+  ``u_egress.g_entry[9].entry[135]``; the route took the worst hold
+  endpoint from +5.0 ps on the estimates to +1.3 ps.
+- A first trial of the stage, with a route of the changed nets alone
+  among the kept wires, stopped once on a pin without an access point
+  (``u_egress.g_entry[8].entry[285]``, DRT-1231) and, started again,
+  counted 757 violations after its first pass and 624 after its second,
+  at 15 minutes a pass; it was stopped (commit e7c9b8a says so).
+- The stage ran with the script of commit e7c9b8a. The next commit
+  names the stage's loop variables apart from the constraints' global
+  ``mode`` and skips a setup endpoint that an earlier resize has already
+  brought to the margin; read from the script, not run again, it makes
+  the same changes on this database (the two other misses share the
+  resized cell and read +42.5 ps or more after it), and only the mode
+  named in the resize's log line differs.

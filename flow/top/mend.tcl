@@ -150,13 +150,19 @@ foreach mode {func shift} {
 # top-r13: an HB4xp67 on a 13 fF net of the egress head register's load
 # enable, 305 ps). Each such cell takes the fastest size that keeps hold at
 # FF and SS in both modes, at the flow's hold margin, on every path
-# through it.
+# through it. An endpoint that an earlier resize has already brought to
+# the margin is left alone. The constraints set a global variable named
+# mode, so the loops below name theirs otherwise.
 set hold_limit [sta::time_sta_ui [expr {$hold_margin * 1e-12}]]
 set resized 0
 read_mode func
-foreach mode {func shift} {
-  read_mode $mode
+foreach setup_mode {func shift} {
+  read_mode $setup_mode
   dict for {pin slack} [misses max $setup_margin] {
+    set now [setup_at $pin]
+    if {$now ne "" && $now >= $setup_margin} {
+      continue
+    }
     tee -quiet -variable text [list report_checks -path_delay max -scenes ss -to [get_pins $pin] -format full -digits 1]
     foreach {- name master} [regexp -all -inline -line {\s(\S+)/[A-Z0-9]+ \((HB\d+xp67_ASAP7_75t_\w+)\)$} $text] {
       set inst [$block findInst $name]
@@ -176,7 +182,7 @@ foreach mode {func shift} {
             break
           }
         }
-        read_mode $mode
+        read_mode $setup_mode
         if {$held} {
           set chosen $size
           break
@@ -186,7 +192,7 @@ foreach mode {func shift} {
       if {$chosen ne $original} {
         incr resized
       }
-      puts [format "mend: %s on the path to %s (%s mode, %.1f ps): %s to %s, setup now %s ps" $name $pin $mode $slack \
+      puts [format "mend: %s on the path to %s (%s mode, %.1f ps): %s to %s, setup now %s ps" $name $pin $setup_mode $slack \
         $original $chosen [setup_at $pin]]
     }
   }
@@ -213,8 +219,8 @@ foreach mode {func shift} {
   report_corners "hold repaired" $mode
 }
 set hold_count 0
-foreach mode {func shift} {
-  read_mode $mode
+foreach hold_mode {func shift} {
+  read_mode $hold_mode
   dict for {pin slack} [misses min $hold_margin] {
     set hold [hold_through $pin]
     while {$hold ne "" && $hold < $hold_limit} {
@@ -230,7 +236,7 @@ foreach mode {func shift} {
       set was $hold
       set hold [hold_through $pin]
       set setup [setup_at $pin]
-      puts [format "mend: %s in %s mode: delay cell %d, hold %.1f to %.1f ps, setup %s ps" $pin $mode $hold_count $was $hold $setup]
+      puts [format "mend: %s in %s mode: delay cell %d, hold %.1f to %.1f ps, setup %s ps" $pin $hold_mode $hold_count $was $hold $setup]
       if {$setup ne "" && $setup < $setup_margin} {
         error "mend: $pin has setup slack $setup after a delay cell"
       }

@@ -12,16 +12,15 @@ session-update engine.
 
 ![Routed top level: eight slices around the spine](doc/images/top_layout.png)
 
-The top of run top-r13 as its route stage left it (before the routed
-repair), with the routed slice of run slice-r16 drawn inside each
-instance, 439.3 x 394.5 um, a generated picture: `scripts/write_def.tcl`
-wrote the DEF of `route.odb`, and `scripts/layout_picture.py` drew it as
-`make pictures` does with `TOP_DEF` set to that DEF. SRAMs
+The top of run top-r13 after its mend stage (`final.def`), with the
+routed slice of run slice-r16 drawn inside each instance, 439.3 x 394.5
+um, a generated picture: `scripts/layout_picture.py` drew it as `make
+pictures` draws the top. SRAMs
 are orange, logic cells blue, fill and taps light grey, M1 to M7 wires
 thin grey; the M8 and M9 mesh is left out. The spine runs across the
 middle and up the east strip, and the keep-out is the red square at the
 northeast corner. The routed slice with its cell density is pictured in
-the specification (`doc/spec.rst`, Floorplan).
+the Haldena-TRE specification, section Floorplan.
 
 The design is **not signed off**: the slice is, the top is not. The
 slice of run slice-r16, built by make from synthesis in an empty build
@@ -189,7 +188,8 @@ route, 8 for its repair and 14 for its routes (`runs/top-r13.rst`).
 | `make slice-mend` | mend of the misses the patch leaves, a cell beside each and a route of their nets alone, `mend.odb` |
 | `make slice-gds`, `make slice-views` | slice GDS; LEF abstract, Liberty at SS, TT and FF, netlist |
 | `make top-route` | routed top with fill, `route.odb`, `route.spef` |
-| `make top-eco`, `make top-gds` | repair on the routed top, with a new route of every net on its guide, `final.odb`, `final.def`, `final.spef`; its GDS with the slice GDS merged in |
+| `make top-eco` | repair on the routed top, with a new route of every net on its guide, `eco.odb` |
+| `make top-mend`, `make top-gds` | mend of the routed repair's last misses (port buffers, delay cells) with a new route of every net on its guide, `final.odb`, `final.def`, `final.spef`; its GDS with the slice GDS merged in |
 | `make top-timing` | top timing at SS and FF in both modes, one corner a session |
 | `make flat-timing` | flat timing of top and slices in OpenSTA, SPEF per slice instance |
 | `make ir-drop` | static drop of the slice and of the top, added per rail |
