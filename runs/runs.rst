@@ -572,10 +572,10 @@ without taps and macros.
      - top-r12.rst
    * - top-r13
      - top
-     - the top from synthesis on the egress port register's RTL and slice-r16's views; repair stage, detailed route to its pass limit (7 violations), routed repair with every net routed again on its guide to 0 violations and 0 slew pins
-     - -44.9 ps after the routed repair, 3 endpoints (-34.8 ps routed, -12.6 ps after repair)
-     - -90.9 ps after the routed repair
-     - -13.2 ps (FF, 1 endpoint, after the routed repair)
+     - the top from synthesis on the egress port register's RTL and slice-r16's views; repair stage, detailed route to its pass limit (7 violations), routed repair with every net routed again on its guide to 0 violations and 0 slew pins, then the mend stage (323 port buffers, one delay cell resized, 158 hold cells) with every net routed again to 0 violations
+     - +40.8 ps after the mend stage (-44.9 ps after the routed repair, -34.8 ps routed, -12.6 ps after repair)
+     - 0 after the mend stage (-90.9 ps after the routed repair)
+     - +1.3 ps (FF, after the mend stage; -13.2 ps after the routed repair)
      - 0
      - 0 (router)
      - 11,736 um2 (routed, before the routed repair)

@@ -35,16 +35,16 @@ tre_top,bench_headers_per_kcycle,500
 tre_top,bench_headers_per_kcycle_one_slice,500
 tre_top,bench_latency_cycles,21
 tre_top,bench_update_cycles_per_slice,63
-tre_top,cell_area_um2,11823.4
+tre_top,cell_area_um2,11877.2
 tre_top,core_area_um2,171512
 tre_top,die_area_um2,173308
 tre_top,excepted_endpoints,4308
 tre_top,exceptions,13
-tre_top,hold_slack_ns,-0.013155
+tre_top,hold_slack_ns,0.001324
 tre_top,max_delays_ns,1
 tre_top,period_ns,1
-tre_top,power_mw,435.105
-tre_top,setup_slack_ns,-0.045149
+tre_top,power_mw,435.228
+tre_top,setup_slack_ns,0.040798
 tre_top,synth_cells,45841
 tre_top,timed_endpoints,72186
-tre_top,wire_length_um,753327
+tre_top,wire_length_um,754240

@@ -600,6 +600,44 @@ unchanged) and the same four surviving mutants as run bench-m4 (6, 19,
 minutes, signoff-slice-15 with ``-j 4`` beside the top's mend stage in 22
 minutes. signoff-slice-15 is the slice's sign-off of record.
 
+Top, signoff-top-4
+------------------
+
+``signoff run signoff/tre_top.toml --record -j 12`` judged run top-r13
+after its mend stage (runs/top-r13.rst; ``make NUM_THREADS=10 top-gds``
+wrote its GDS), with slice-r16's views and GDS, the crossing entries of
+commit eb73436, the bench of commit 8b017e8 and the pending rows of the
+top's slack, electrical and levels taken out::
+
+    SIGNOFF PASS tre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+- slack: setup +40.8 ps at SS in functional mode
+  (``u_ingress.first_data[254]`` to ``ingress_select[2]``), +175.2 ps at
+  TT, +248.5 ps at SS in shift mode; hold +1.3 ps at FF, +3.9 ps at TT,
+  +4.6 ps at SS in both modes, at scan inputs in the egress buffer;
+  output hold +29.3 ps at FF (``ahb_hrdata[6]``).
+- electrical: 0 pins over the slew limit (worst 306.9 ps at FF against
+  320), 0 over the capacitance limit, and every port with a buffer or
+  pad.
+- crossings: 9 items pass. The shift-mode entry for the reset pins takes
+  55 crossings and the functional-mode entry for the scan inputs 24;
+  both are scheme other, which the command prints as listed with a
+  reason and not verified.
+- gatesim: 24 of 24, each from three random starts and from all ones.
+- mutants: 27 of 30 and 19 of 20 (control) caught; survivors 2, 6, 21
+  and 94, as in run bench-m4.
+- routing 0 violations, 0 opens of 80,291 signal nets; DRC deck on 352
+  of the die's 1,760 windows with no judged marker; LVS by tracing, 0
+  opens and shorts; IR drop 0.73% on VDD and 0.85% on VSS (limit 2%);
+  435.2 mW at TT on the workload, the eight slices at their 50.07 mW
+  included; levels: the slice's report (signoff-slice-15) says PASS.
+- It took about 30 minutes, the DRC deck most of it. ``runs/signoff.csv`` was
+  recorded: setup +40.8 ps, hold +1.3 ps, 11,877 um2 of cells, 435.2 mW.
+- A first start of the same run, with those three pending rows still in
+  place, was stopped after 7 minutes, when slack and electrical had
+  passed but for the rows (the command asks for rows that nothing fails
+  under to be taken out); gatesim had passed 24 of 24 there too.
+
 Slice kit ECO, signoff-slice-eco-1 and signoff-slice-eco-2
 ----------------------------------------------------------
 

@@ -279,3 +279,11 @@ as the routed repair's route did in its tenth. Stage's end::
   the same changes on this database (the two other misses share the
   resized cell and read +42.5 ps or more after it), and only the mode
   named in the resize's log line differs.
+
+Stream-out and sign-off after the mend
+--------------------------------------
+
+``make NUM_THREADS=10 top-gds`` (17 s) wrote the GDS of the mend stage's
+``final.def`` with slice-r16's GDS merged in, and sign-off run
+signoff-top-4 judged it: **SIGNOFF PASS**, 29 passed, setup +40.8 ps at
+SS and hold +1.3 ps at FF, as the stage's own figures (runs/signoff.rst).

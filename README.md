@@ -22,26 +22,23 @@ middle and up the east strip, and the keep-out is the red square at the
 northeast corner. The routed slice with its cell density is pictured in
 the Haldena-TRE specification, section Floorplan.
 
-The design is **not signed off**: the slice is, the top is not. The
-slice of run slice-r16, built by make from synthesis in an empty build
-folder on the current RTL and constraints, has **SIGNOFF PASS** in
-sign-off run signoff-slice-13: setup +29.6 ps at SS, hold +2.8 ps at FF
-and +18.0 ps at SS in both modes, no pin over the slew limit, 0 router
-violations, DRC and LVS clean, IR drop 0.82% on VDD and 0.72% on VSS,
-50.1 mW, and in shift mode every register clocked and no endpoint
-unconstrained (`runs/slice-r16.rst`). It repeats run slice-r15, the
-slice of the earlier sign-off run signoff-slice-12, figure for figure.
-The top's RTL changed (its ports are gated with the core reset, by a
-register of the egress port at the egress, and broadcast commands are
-held across a core reset). Run top-r13 builds the top on it by make
-from synthesis through its routed repair: 0 router violations, 0 pins
-over the slew limit, setup -44.9 ps at SS at three endpoints of the
-egress head register (TNS -90.9 ps) and hold -13.2 ps at FF at one scan
-input (`runs/top-r13.rst`). Sign-off run signoff-top-3 on it: **SIGNOFF
-FAIL**, 22 passed; routing, DRC (352 of 1,760 windows), LVS, IR and
-power pass; slack, port buffers, two crossing classes and the gate-level
-simulation started at ones fail (`runs/signoff.rst`). What is open is
-listed below and in `signoff/pending`.
+Both levels have **SIGNOFF PASS** from the sign-off command on the
+current RTL and constraints. The slice of run slice-r16, built by make
+from synthesis in an empty build folder, passes in sign-off run
+signoff-slice-15: setup +29.6 ps at SS, hold +2.8 ps at FF and +18.0 ps
+at SS in both modes, no pin over the slew limit, 0 router violations,
+DRC and LVS clean, IR drop 0.82% on VDD and 0.72% on VSS, 50.1 mW, and
+in shift mode every register clocked and no endpoint unconstrained
+(`runs/slice-r16.rst`). The top of run top-r13, built by make from
+synthesis through its routed repair and its mend stage on the routed
+top, passes in sign-off run signoff-top-4: setup +40.8 ps at SS, hold
++1.3 ps at FF, +3.9 ps at TT and +4.6 ps at SS in both modes, no pin over
+the slew limit, a buffer at every port, 0 router violations, DRC (352 of
+1,760 windows) and LVS clean, IR drop 0.73% on VDD and 0.85% on VSS,
+435.2 mW with the slices, and the gate-level runs pass from random
+starts and from all ones (`runs/top-r13.rst`, `runs/signoff.rst`). The
+timing figures are estimates, since the SRAMs have a typical view only.
+What is still open is listed below and in `signoff/pending`.
 
 ## RTL freeze
 
@@ -68,15 +65,15 @@ timing figures are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.0 ns, WNS >= 0 | slice -163.5 ps, 198 endpoints, routed clean and repaired, RTL before the freeze changes | signoff-slice-4 on slice-r6 |
-| | | slice on the current RTL: +29.6 ps, TNS 0, signed off | signoff-slice-13 on slice-r16 |
-| | | top on the current RTL: -45.1 ps, 3 endpoints of the egress head register | signoff-top-3 on top-r13 |
+| | | slice on the current RTL: +29.6 ps, TNS 0, signed off | signoff-slice-15 on slice-r16 |
+| | | top on the current RTL: +40.8 ps, signed off (-45.1 ps at 3 endpoints of the egress head register before the mend stage, signoff-top-3) | signoff-top-4 on top-r13 |
 | | | flat, top with slices: -487.5 ps, into the slices' scan inputs | flat timing on slice-r6 and top-r3 |
 | hold at FF and SS | >= 0 with 8 ps uncertainty | slice met (+0.9 ps at FF) | signoff-slice-4 on slice-r6 |
-| | | slice on the current RTL: +2.8 ps at FF, +18.0 ps at SS, +9.4 ps at TT, both modes, every register clocked in shift mode, signed off | signoff-slice-13 on slice-r16 |
-| | | top on the current RTL: -13.2 ps at FF, -5.7 ps at TT, one scan input in the egress, both modes | signoff-top-3 on top-r13 |
+| | | slice on the current RTL: +2.8 ps at FF, +18.0 ps at SS, +9.4 ps at TT, both modes, every register clocked in shift mode, signed off | signoff-slice-15 on slice-r16 |
+| | | top on the current RTL: +1.3 ps at FF, +3.9 ps at TT, +4.6 ps at SS, both modes, signed off | signoff-top-4 on top-r13 |
 | | | flat, top with slices: -88.5 ps at SS | flat timing on slice-r6 and top-r3 |
-| slew at every corner | at most 320 ps | slice: 0 pins over, worst 307.5 ps at SS | signoff-slice-13 on slice-r16 |
-| | | top: 0 pins over | signoff-top-3 on top-r13 |
+| slew at every corner | at most 320 ps | slice: 0 pins over, worst 307.5 ps at SS | signoff-slice-15 on slice-r16 |
+| | | top: 0 pins over, worst 306.9 ps at FF | signoff-top-4 on top-r13 |
 | fabric clock | 2.5 ns | routed; shift and func setup met at SS | top-r3 |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the constraints; early check passes | ci |
 | port budgets | ingress 450 ps in, egress 500 ps out, AHB-Lite 1.0 ns; scan ports a third of the shift period, shift mode only | in the constraints; early check passes | ci |
@@ -84,7 +81,8 @@ timing figures are estimates.
 | channels between slices | at most 12 um | 5.83 um, routed top | top-r3 |
 | SLVT share at each level | at most 32% | slice 2.0%, top 3.3% (routed netlists) | slice-r6, top-r3 |
 | static IR drop per rail, engine | at most 3% (top 2.0%, slice 1.0%) | VDD 2.44% (top 1.70% + slice 0.74%), VSS 2.44% (1.66% + 0.78%) at TT and the workload's power | ir-1 on slice-r6 and top-r3 |
-| | | slice on the current RTL, the sign-off command's IR check: VDD 0.82%, VSS 0.72% (its limit 1.0%) | signoff-slice-13 on slice-r16 |
+| | | slice on the current RTL, the sign-off command's IR check: VDD 0.82%, VSS 0.72% (its limit 1.0%) | signoff-slice-15 on slice-r16 |
+| | | top on the current RTL, the sign-off command's IR check over the top's M9 pins: VDD 0.73%, VSS 0.85% (its limit 2.0%) | signoff-top-4 on top-r13 |
 | keep-out, no cells or M1 to M7 wires | 25 x 25 um | clear | top-r3 |
 | headers per 1,000 cycles | at least 500 | 500 | bench workload |
 | first ingress beat to first egress beat | at most 24 cycles | 21 | bench workload |
@@ -105,27 +103,28 @@ timing figures are estimates.
 
 ## What is open
 
-- The top on the current RTL, run top-r13 (`runs/top-r13.rst`), misses
-  setup at three endpoints of the egress head register (-44.9 ps at SS,
-  on the path from `egr_ready` through a hold delay cell that the routed
-  repair's hold repair put on the load enable's net) and hold at one
-  scan input (-13.2 ps at FF); a mend of these four on the routed top is
-  open. Its routed repair takes every wire off and routes every net
-  again on its guide, since a route of the changed nets alone among kept
-  wires stopped on pins without an access point (DRT-1231) in run
-  top-r11; in top-r13 that route started with no such stop and reached
-  0 violations in ten passes, the last three on one thread (2 h 20 min).
-- Sign-off run signoff-top-3 on top-r13 also fails on: 291 ports (every
-  egress output and `ahb_hresp`) with no port buffer; 24 functional-mode
-  paths from `scan_in` into the slices' scan inputs with no crossing
-  entry, and, in shift mode, `core_rst_n` reaching the enables of 49
-  egress clock gates; and the gate-level simulation with registers
-  started at ones, where the slices run during the first cycles of the
-  power-up reset (read from the RTL: the record of broadcast sends,
-  which has no reset, holds the slices' reset register high until it
-  empties). The slice's sign-off was not run again after the egress RTL
-  changed, so the levels check reads it as stale.
-- The slice's hold margin at FF is small: +2.8 ps in signoff-slice-13.
+- Hold margins are thin at both levels: +2.8 ps at FF in the slice
+  (signoff-slice-15) and +1.3 ps at FF in the top, at scan inputs of the
+  egress buffer (signoff-top-4).
+- The top's layout comes from three detailed routes of every net (the
+  route stage, the routed repair and the mend stage), about 2 h 20 min
+  each on fourteen threads. A route of the changed nets alone among the
+  kept wires did not converge at the top (757 and 624 violations after
+  its first two passes in the mend stage's first trial, and stops on pins
+  without an access point in run top-r11).
+- The mend stage of run top-r13 ran with the script of commit e7c9b8a;
+  the next commit renamed its loop variables and skips a setup endpoint
+  already at the margin, and was not run again (read from the script, it
+  makes the same changes on that database).
+- Two crossing entries of the top are of scheme other, which the
+  sign-off command takes on their reasons without verifying them: the
+  scan inputs into the slices in functional mode (a bench assertion holds
+  `scan_en` low in every functional run), and the reset pins in scan
+  shift, which rests on the tester holding them steady.
+- At power-up the record of broadcast sends starts at random, so the
+  slices enter the power-up reset at the fifth core edge at the latest;
+  the bench holds the slices' assertions off for eight edges. That bound
+  is read from the RTL, not traced in simulation.
 - The slice starts at 57.9% of its rows against the specification's 52%
   (listed miss, `signoff/pending`).
 - The spine's last two M5 strap pairs are left out of the top's east end
@@ -137,10 +136,8 @@ timing figures are estimates.
   -88.5 ps). It keeps only the top's part of each net that crosses a
   slice's edge, which makes its hold figure about 50 ps too low on
   `hout_data[167]` (`runs/top-r4.rst`).
-- The port buffering of the top's scan inputs (13 drove slice pins with
-  no buffer in signoff-top-2) has not reached a signed-off top.
-- One M3 corner spacing marker (M3.S.6, 19.7 nm against 20 nm) stands in
-  top-r3's layout; the router's own corner rule passed it.
+- The sign-off DRC deck ran on 352 of the top's 1,760 windows, its
+  default draw; the other windows were not checked.
 - The kit-update ECO of the slice (run kit-eco-5, on slice-r15) left 4
   router shorts around one spot after its first round; its second round
   and sign-off have not run, and the ECO's sign-off of record is
@@ -178,7 +175,8 @@ Results go to `build/`, which is best made a link to a folder outside the
 checkout. `NUM_THREADS` (default 4) pins the thread count of every tool;
 the slice of run slice-r16 ran with 8, its patch with 14 and its mend
 with 6 (`runs/slice-r16.rst`), and run top-r13 with 10 to its global
-route, 8 for its repair and 14 for its routes (`runs/top-r13.rst`).
+route, 8 for its repair and 14 for its routes and its mend
+(`runs/top-r13.rst`).
 
 | target | result |
 |---|---|
