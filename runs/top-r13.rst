@@ -272,7 +272,7 @@ as the routed repair's route did in its tenth. Stage's end::
   (``u_egress.g_entry[8].entry[285]``, DRT-1231) and, started again,
   counted 757 violations after its first pass and 624 after its second,
   at 15 minutes a pass; it was stopped (commit e7c9b8a says so).
-- The stage ran with the script of commit e7c9b8a. The next commit
+- The stage ran with the script of commit e7c9b8a. Commit f5a71c6
   names the stage's loop variables apart from the constraints' global
   ``mode`` and skips a setup endpoint that an earlier resize has already
   brought to the margin; read from the script, not run again, it makes

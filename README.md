@@ -113,7 +113,7 @@ timing figures are estimates.
   its first two passes in the mend stage's first trial, and stops on pins
   without an access point in run top-r11).
 - The mend stage of run top-r13 ran with the script of commit e7c9b8a;
-  the next commit renamed its loop variables and skips a setup endpoint
+  commit f5a71c6 renamed its loop variables and skips a setup endpoint
   already at the margin, and was not run again (read from the script, it
   makes the same changes on that database).
 - Two crossing entries of the top are of scheme other, which the
