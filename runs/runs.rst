@@ -319,6 +319,16 @@ without taps and macros.
      -
      -
      - signoff.rst
+   * - flat-3
+     - both
+     - flat timing at SS and FF, top-r13 after its mend stage with slice-r16
+     - +27.7 ps
+     - 0
+     - -76.5 ps (SS, egress head register); -0.2 ps (SS) and -4.0 ps (FF) across slice edges
+     -
+     -
+     -
+     - signoff.rst
 
    * - slice-r7
      - slice

@@ -638,6 +638,38 @@ top's slack, electrical and levels taken out::
   passed but for the rows (the command asks for rows that nothing fails
   under to be taken out); gatesim had passed 24 of 24 there too.
 
+Flat timing, flat-3
+-------------------
+
+``make NUM_THREADS=4 flat-timing`` on the signed-off pair, the top of run
+top-r13 after its mend stage and the slice of run slice-r16 (both final
+netlists, the top's SPEF and the slice's once for each instance)::
+
+    flat_timing: FAIL SS func: setup WNS 27.7 ps, TNS 0.0 ps, hold WNS -76.5 ps, TNS -9989.6 ps
+    flat_timing:      SS func across slices: setup 27.7 ps from slice_rst_n$_DFF_P_/QN to u_slice3/g_way[0].u_way.rst_n$_DFF_P_/D
+    flat_timing:      SS func across slices: hold -0.2 ps from u_slice6/hout_data[168]$_SDFF_PN0_/QN to u_merge.column_data[2][168]$_DFF_P_/D
+    flat_timing: FAIL SS shift: setup WNS 248.5 ps, TNS 0.0 ps, hold WNS -76.5 ps, TNS -9989.6 ps
+    flat_timing: FAIL FF func: setup WNS 238.4 ps, TNS 0.0 ps, hold WNS -38.2 ps, TNS -8125.5 ps
+    flat_timing:      FF func across slices: hold -4.0 ps from u_slice5/hout_data[92]$_SDFF_PN0_/QN to u_merge.column_data[1][92]$_DFF_P_/D
+    flat_timing: FAIL FF shift: setup WNS 388.5 ps, TNS 0.0 ps, hold WNS -38.2 ps, TNS -8125.5 ps
+
+- Setup is met flat at both corners (+27.7 ps at SS, into a slice's
+  reset register from the top's slice reset register).
+- Hold fails flat. Across the slice edges by 0.2 ps at SS and 4.0 ps at
+  FF, from a slice's output register into the merge; the check keeps
+  only the top's part of a net that crosses a slice's edge, which made
+  its hold figure on such a path about 50 ps too low in run top-r4.
+- The whole design's worst hold at SS is -76.5 ps at
+  ``u_egress.head_beat[166]``, then ``u_egress.output_valid`` (-65.7 ps)
+  and more of the egress head register: read from an end-format report
+  of a copy of the check's script with one more report (not a project
+  file). The sign-off command, with the port budgets, reads hold there
+  at +4.6 ps at SS or more. The worst path's start point and the cause
+  of the difference were not read; the egress head register is loaded
+  under ``egr_ready``, an input port.
+- The run took about 14 minutes for both corners. Its figures are the
+  project's own check, not sign-off's.
+
 Slice kit ECO, signoff-slice-eco-1 and signoff-slice-eco-2
 ----------------------------------------------------------
 

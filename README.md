@@ -67,11 +67,11 @@ timing figures are estimates.
 | core clock, setup at SS 0.63 V 100 C | 1.0 ns, WNS >= 0 | slice -163.5 ps, 198 endpoints, routed clean and repaired, RTL before the freeze changes | signoff-slice-4 on slice-r6 |
 | | | slice on the current RTL: +29.6 ps, TNS 0, signed off | signoff-slice-15 on slice-r16 |
 | | | top on the current RTL: +40.8 ps, signed off (-45.1 ps at 3 endpoints of the egress head register before the mend stage, signoff-top-3) | signoff-top-4 on top-r13 |
-| | | flat, top with slices: -487.5 ps, into the slices' scan inputs | flat timing on slice-r6 and top-r3 |
+| | | flat, top with slices: +27.7 ps | flat-3 on slice-r16 and top-r13 |
 | hold at FF and SS | >= 0 with 8 ps uncertainty | slice met (+0.9 ps at FF) | signoff-slice-4 on slice-r6 |
 | | | slice on the current RTL: +2.8 ps at FF, +18.0 ps at SS, +9.4 ps at TT, both modes, every register clocked in shift mode, signed off | signoff-slice-15 on slice-r16 |
 | | | top on the current RTL: +1.3 ps at FF, +3.9 ps at TT, +4.6 ps at SS, both modes, signed off | signoff-top-4 on top-r13 |
-| | | flat, top with slices: -88.5 ps at SS | flat timing on slice-r6 and top-r3 |
+| | | flat, top with slices: **miss**, -76.5 ps at SS and -38.2 ps at FF at the egress head register, -4.0 ps at FF across slice edges; the cause not read | flat-3 on slice-r16 and top-r13 |
 | slew at every corner | at most 320 ps | slice: 0 pins over, worst 307.5 ps at SS | signoff-slice-15 on slice-r16 |
 | | | top: 0 pins over, worst 306.9 ps at FF | signoff-top-4 on top-r13 |
 | fabric clock | 2.5 ns | routed; shift and func setup met at SS | top-r3 |
@@ -132,10 +132,14 @@ timing figures are estimates.
   engine are the project's own check on runs slice-r6 and top-r3 (run
   ir-1); the sign-off command's top run feeds the top over its M9 pins,
   not at the bump points that the project's check uses.
-- Flat timing has not been run since flat-2 (SS setup -487.5 ps, hold
-  -88.5 ps). It keeps only the top's part of each net that crosses a
-  slice's edge, which makes its hold figure about 50 ps too low on
-  `hout_data[167]` (`runs/top-r4.rst`).
+- Flat timing (the project's own check, run flat-3 on the signed-off
+  pair) fails hold: -76.5 ps at SS and -38.2 ps at FF over the whole
+  design, worst at the egress head register that `egr_ready` loads,
+  where the sign-off command reads +4.6 ps or more; the cause of the
+  difference was not read. Across the slice edges it misses by 0.2 ps
+  at SS and 4.0 ps at FF; the check keeps only the top's part of each
+  net that crosses a slice's edge, which made its hold figure about
+  50 ps too low in run top-r4. Setup is met flat (+27.7 ps at SS).
 - The sign-off DRC deck ran on 352 of the top's 1,760 windows, its
   default draw; the other windows were not checked.
 - The kit-update ECO of the slice (run kit-eco-5, on slice-r15) left 4
