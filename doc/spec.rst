@@ -80,10 +80,6 @@ slice, as a synchronous input. That register, and the slot phases of the
 ingress and the dispatch spine that the slices follow, are held out of
 reset for four cycles after the update engine sends a broadcast command,
 so that every slice applies the command before a core reset reaches it.
-The record of sends has no reset, so that it outlasts the reset that it
-bridges; at power-up it starts at random, and the power-up reset then
-reaches the slices' reset register at the fifth core edge at the latest,
-well inside the 20 ns for which each reset pin is held low.
 
 Each reset is also synchronized into the other domain. The command FIFO is
 held in reset on each side while either reset is asserted, because both

@@ -105,15 +105,12 @@ module tre_tb;
   logic core_rst_n = 1'b0;
   logic fab_rst_n = 1'b0;
 
-  // The slices' assertions are guarded by their reset input, the slice
-  // reset register, which powers up at random in gate-level runs, as does
-  // the record of broadcast sends that holds it out of a core reset: the
-  // power-up reset reaches that register once the record has emptied, at
-  // the fifth core edge at the latest (specification, Resets). Hold the
-  // assertions off until then, with three edges to spare.
+  // The slices' assertions are guarded by a reset flop of their own, three
+  // plain flops from the pin, which powers up at random in gate-level runs.
+  // Hold them off until the power-up reset has reached that flop.
   initial begin
     $assertoff;
-    repeat (8) @(posedge core_clk);
+    repeat (4) @(posedge core_clk);
     $asserton;
   end
 
