@@ -598,7 +598,9 @@ Both: **SIGNOFF PASS**, 28 passed, with signoff-slice-13's figures
 unchanged) and the same four surviving mutants as run bench-m4 (6, 19,
 25 and the control mutant 101). signoff-slice-14 ran with ``-j 6`` in 13
 minutes, signoff-slice-15 with ``-j 4`` beside the top's mend stage in 22
-minutes. signoff-slice-15 is the slice's sign-off of record.
+minutes. signoff-slice-15 ran with the bench's eight-edge power-up
+guard, which was taken back (commit 780432a); signoff-slice-16 below is
+the slice's sign-off of record.
 
 Top, signoff-top-4
 ------------------
@@ -610,6 +612,13 @@ commit eb73436, the bench of commit 8b017e8 and the pending rows of the
 top's slack, electrical and levels taken out::
 
     SIGNOFF PASS tre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+This pass rests on the bench of commit 8b017e8, which held the slices'
+assertions off for eight core edges at power-up in place of four. That
+guard hid a design fault (state that no sent broadcast set holds the
+slices out of the power-up reset) and was taken back in commit 780432a,
+so signoff-top-4 is not the top's sign-off; signoff-top-5 below judged
+the same layout on the bench as it was. Its other figures stand:
 
 - slack: setup +40.8 ps at SS in functional mode
   (``u_ingress.first_data[254]`` to ``ingress_select[2]``), +175.2 ps at
@@ -638,6 +647,47 @@ top's slack, electrical and levels taken out::
   passed but for the rows (the command asks for rows that nothing fails
   under to be taken out); gatesim had passed 24 of 24 there too.
 
+Slice, signoff-slice-16
+-----------------------
+
+``signoff run signoff/tre_slice.toml --record -j 4`` judged run slice-r16
+on the bench as it was before commit 8b017e8 (commit 780432a takes that
+commit back): **SIGNOFF PASS**, 28 passed, with signoff-slice-13's figures
+(setup +29.6 ps at SS, hold +2.8 ps at FF) and survivors 6, 19, 25 and
+101 (control). It ran beside the top's signoff-top-5 and is the slice's
+sign-off of record.
+
+Top, signoff-top-5
+------------------
+
+``signoff run signoff/tre_top.toml --record -j 10`` judged the same
+layout as signoff-top-4 (run top-r13 after its mend stage) on the bench
+with its four-edge power-up guard, and the pending row ``tre_top:gatesim``
+back in place::
+
+    SIGNOFF FAIL tre_top (not signed off): 27 passed; failed: levels; open: gatesim; not applicable: frozen, antenna, rebuilt, faults, record
+
+- gatesim, open under its pending row: 0 of 24. Every test fails from
+  all ones and from the second random start, on the synthesized and on
+  the final netlist, with the slice assertion ``res_valid == win_valid``
+  in ``u_slice0`` inside the power-up reset, as in signoff-top-3.
+- Every other check passes with signoff-top-4's figures: setup +40.8 ps
+  at SS, hold +1.3 ps at FF, no slew pin, every port buffered, crossings,
+  routing, DRC (352 of 1,760 windows), LVS, IR, power and mutants (27 of
+  30 and 19 of 20, survivors 2, 6, 21 and 94).
+- levels failed: "no run of its own has judged this GDS" for the slice.
+  The slice's run signoff-slice-16 was started in the same second and
+  empties its report folder as it starts; that this is the cause is
+  inferred, not traced. ``signoff run --only levels`` with an output
+  folder of its own, after signoff-slice-16 had ended, passed (the
+  slice's report says PASS).
+- Its power check passed at 34.6 mW, the top's own power without the
+  slices' 50.07 mW each, which the command counts from the slice's
+  report; the same missing report is the likely cause. It wrote that
+  figure to ``runs/signoff.csv``, which keeps signoff-top-4's figures
+  instead (435.2 mW, and the same slack).
+- It took 35 minutes, the DRC deck most of it.
+
 Flat timing, flat-3
 -------------------
 
@@ -664,9 +714,14 @@ netlists, the top's SPEF and the slice's once for each instance)::
   and more of the egress head register: read from an end-format report
   of a copy of the check's script with one more report (not a project
   file). The sign-off command, with the port budgets, reads hold there
-  at +4.6 ps at SS or more. The worst path's start point and the cause
-  of the difference were not read; the egress head register is loaded
-  under ``egr_ready``, an input port.
+  at +4.6 ps at SS or more. A second such copy reported the worst path
+  in full: it starts at the ``egr_ready`` port, whose input delay the
+  constraints count from the register nearest the mean clock arrival;
+  in the flat netlist that register is inside a slice
+  (``u_slice2/u_table_update.key_index[28]``, clock at 624.5 ps at SS),
+  earlier than the egress head register's clock, so the port's hold
+  budget is read against another reference than in the top's own runs.
+  Whether the other misses share that cause was not read.
 - The run took about 14 minutes for both corners. Its figures are the
   project's own check, not sign-off's.
 

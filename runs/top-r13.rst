@@ -284,6 +284,9 @@ Stream-out and sign-off after the mend
 --------------------------------------
 
 ``make NUM_THREADS=10 top-gds`` (17 s) wrote the GDS of the mend stage's
-``final.def`` with slice-r16's GDS merged in, and sign-off run
-signoff-top-4 judged it: **SIGNOFF PASS**, 29 passed, setup +40.8 ps at
-SS and hold +1.3 ps at FF, as the stage's own figures (runs/signoff.rst).
+``final.def`` with slice-r16's GDS merged in. Sign-off run signoff-top-4 judged it SIGNOFF PASS, 29 passed, setup
++40.8 ps at SS and hold +1.3 ps at FF, as the stage's own figures, but on
+a bench whose power-up guard hid a design fault and was taken back;
+signoff-top-5 judged it again on the bench as it was: every check passes
+but the gate-level runs, which fail from all ones inside the power-up
+reset (runs/signoff.rst).

@@ -22,21 +22,27 @@ middle and up the east strip, and the keep-out is the red square at the
 northeast corner. The routed slice with its cell density is pictured in
 the Haldena-TRE specification, section Floorplan.
 
-Both levels have **SIGNOFF PASS** from the sign-off command on the
-current RTL and constraints. The slice of run slice-r16, built by make
-from synthesis in an empty build folder, passes in sign-off run
-signoff-slice-15: setup +29.6 ps at SS, hold +2.8 ps at FF and +18.0 ps
-at SS in both modes, no pin over the slew limit, 0 router violations,
-DRC and LVS clean, IR drop 0.82% on VDD and 0.72% on VSS, 50.1 mW, and
-in shift mode every register clocked and no endpoint unconstrained
-(`runs/slice-r16.rst`). The top of run top-r13, built by make from
-synthesis through its routed repair and its mend stage on the routed
-top, passes in sign-off run signoff-top-4: setup +40.8 ps at SS, hold
-+1.3 ps at FF, +3.9 ps at TT and +4.6 ps at SS in both modes, no pin over
-the slew limit, a buffer at every port, 0 router violations, DRC (352 of
-1,760 windows) and LVS clean, IR drop 0.73% on VDD and 0.85% on VSS,
-435.2 mW with the slices, and the gate-level runs pass from random
-starts and from all ones (`runs/top-r13.rst`, `runs/signoff.rst`). The
+The design is **not signed off**: the slice is, the top is not. The
+slice of run slice-r16, built by make from synthesis in an empty build
+folder on the current RTL and constraints, has **SIGNOFF PASS** in
+sign-off run signoff-slice-16: setup +29.6 ps at SS, hold +2.8 ps at FF
+and +18.0 ps at SS in both modes, no pin over the slew limit, 0 router
+violations, DRC and LVS clean, IR drop 0.82% on VDD and 0.72% on VSS,
+50.1 mW, and in shift mode every register clocked and no endpoint
+unconstrained (`runs/slice-r16.rst`). The top of run top-r13, built by
+make from synthesis through its routed repair and its mend stage on the
+routed top, meets every sign-off check but the gate-level simulation in
+sign-off run signoff-top-5: setup +40.8 ps at SS, hold +1.3 ps at FF,
++3.9 ps at TT and +4.6 ps at SS in both modes, no pin over the slew
+limit, a buffer at every port, 0 router violations, DRC (352 of 1,760
+windows) and LVS clean, IR drop 0.73% on VDD and 0.85% on VSS, and
+435.2 mW with the slices in signoff-top-4 on the same layout. Its levels
+check failed too, on the slice's report, which the slice's run
+signoff-slice-16 emptied as both started, and passed when run again
+alone (`runs/top-r13.rst`, `runs/signoff.rst`). The gate-level
+runs fail with registers started at ones, because the record of
+broadcast sends, which has no reset, holds the slices out of the
+power-up reset for up to four more cycles; the RTL is not mended. The
 timing figures are estimates, since the SRAMs have a typical view only.
 What is still open is listed below and in `signoff/pending`.
 
@@ -65,15 +71,15 @@ timing figures are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.0 ns, WNS >= 0 | slice -163.5 ps, 198 endpoints, routed clean and repaired, RTL before the freeze changes | signoff-slice-4 on slice-r6 |
-| | | slice on the current RTL: +29.6 ps, TNS 0, signed off | signoff-slice-15 on slice-r16 |
-| | | top on the current RTL: +40.8 ps, signed off (-45.1 ps at 3 endpoints of the egress head register before the mend stage, signoff-top-3) | signoff-top-4 on top-r13 |
+| | | slice on the current RTL: +29.6 ps, TNS 0, signed off | signoff-slice-16 on slice-r16 |
+| | | top on the current RTL: +40.8 ps (-45.1 ps at 3 endpoints of the egress head register before the mend stage, signoff-top-3); the top is not signed off | signoff-top-5 on top-r13 |
 | | | flat, top with slices: +27.7 ps | flat-3 on slice-r16 and top-r13 |
 | hold at FF and SS | >= 0 with 8 ps uncertainty | slice met (+0.9 ps at FF) | signoff-slice-4 on slice-r6 |
-| | | slice on the current RTL: +2.8 ps at FF, +18.0 ps at SS, +9.4 ps at TT, both modes, every register clocked in shift mode, signed off | signoff-slice-15 on slice-r16 |
-| | | top on the current RTL: +1.3 ps at FF, +3.9 ps at TT, +4.6 ps at SS, both modes, signed off | signoff-top-4 on top-r13 |
-| | | flat, top with slices: **miss**, -76.5 ps at SS and -38.2 ps at FF at the egress head register, -4.0 ps at FF across slice edges; the cause not read | flat-3 on slice-r16 and top-r13 |
-| slew at every corner | at most 320 ps | slice: 0 pins over, worst 307.5 ps at SS | signoff-slice-15 on slice-r16 |
-| | | top: 0 pins over, worst 306.9 ps at FF | signoff-top-4 on top-r13 |
+| | | slice on the current RTL: +2.8 ps at FF, +18.0 ps at SS, +9.4 ps at TT, both modes, every register clocked in shift mode, signed off | signoff-slice-16 on slice-r16 |
+| | | top on the current RTL: +1.3 ps at FF, +3.9 ps at TT, +4.6 ps at SS, both modes | signoff-top-5 on top-r13 |
+| | | flat, top with slices: **miss**, -76.5 ps at SS and -38.2 ps at FF from `egr_ready` into the egress head register (the port's budget counted from a register inside a slice), -4.0 ps at FF across slice edges | flat-3 on slice-r16 and top-r13 |
+| slew at every corner | at most 320 ps | slice: 0 pins over, worst 307.5 ps at SS | signoff-slice-16 on slice-r16 |
+| | | top: 0 pins over, worst 306.9 ps at FF | signoff-top-5 on top-r13 |
 | fabric clock | 2.5 ns | routed; shift and func setup met at SS | top-r3 |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the constraints; early check passes | ci |
 | port budgets | ingress 450 ps in, egress 500 ps out, AHB-Lite 1.0 ns; scan ports a third of the shift period, shift mode only | in the constraints; early check passes | ci |
@@ -81,8 +87,8 @@ timing figures are estimates.
 | channels between slices | at most 12 um | 5.83 um, routed top | top-r3 |
 | SLVT share at each level | at most 32% | slice 2.0%, top 3.3% (routed netlists) | slice-r6, top-r3 |
 | static IR drop per rail, engine | at most 3% (top 2.0%, slice 1.0%) | VDD 2.44% (top 1.70% + slice 0.74%), VSS 2.44% (1.66% + 0.78%) at TT and the workload's power | ir-1 on slice-r6 and top-r3 |
-| | | slice on the current RTL, the sign-off command's IR check: VDD 0.82%, VSS 0.72% (its limit 1.0%) | signoff-slice-15 on slice-r16 |
-| | | top on the current RTL, the sign-off command's IR check over the top's M9 pins: VDD 0.73%, VSS 0.85% (its limit 2.0%) | signoff-top-4 on top-r13 |
+| | | slice on the current RTL, the sign-off command's IR check: VDD 0.82%, VSS 0.72% (its limit 1.0%) | signoff-slice-16 on slice-r16 |
+| | | top on the current RTL, the sign-off command's IR check over the top's M9 pins: VDD 0.73%, VSS 0.85% (its limit 2.0%) | signoff-top-5 on top-r13 |
 | keep-out, no cells or M1 to M7 wires | 25 x 25 um | clear | top-r3 |
 | headers per 1,000 cycles | at least 500 | 500 | bench workload |
 | first ingress beat to first egress beat | at most 24 cycles | 21 | bench workload |
@@ -104,8 +110,8 @@ timing figures are estimates.
 ## What is open
 
 - Hold margins are thin at both levels: +2.8 ps at FF in the slice
-  (signoff-slice-15) and +1.3 ps at FF in the top, at scan inputs of the
-  egress buffer (signoff-top-4).
+  (signoff-slice-16) and +1.3 ps at FF in the top, at scan inputs of the
+  egress buffer (signoff-top-5).
 - The top's layout comes from three detailed routes of every net (the
   route stage, the routed repair and the mend stage), about 2 h 20 min
   each on fourteen threads. A route of the changed nets alone among the
@@ -121,10 +127,17 @@ timing figures are estimates.
   scan inputs into the slices in functional mode (a bench assertion holds
   `scan_en` low in every functional run), and the reset pins in scan
   shift, which rests on the tester holding them steady.
-- At power-up the record of broadcast sends starts at random, so the
-  slices enter the power-up reset at the fifth core edge at the latest;
-  the bench holds the slices' assertions off for eight edges. That bound
-  is read from the RTL, not traced in simulation.
+- The broadcast hold keeps the slices out of the power-up reset: the
+  record of broadcast sends (no reset) and the update engine's send flag
+  (a register with a synchronous reset, and an opcode with none) power up
+  at random and hold the slices' reset register high for up to four more
+  cycles, so the slices run on their power-up state, and the slice
+  assertion `res_valid == win_valid` fails in the gate-level runs from
+  ones (signoff-top-3, signoff-top-5). State that no sent broadcast set
+  must not hold the slices out of a reset; the RTL mend, a bench test
+  that fails before it, and the top's rebuild are open. A bench guard of
+  eight edges in place of four made those runs pass (signoff-top-4) and
+  was taken back, since it hid the fault.
 - The slice starts at 57.9% of its rows against the specification's 52%
   (listed miss, `signoff/pending`).
 - The spine's last two M5 strap pairs are left out of the top's east end
@@ -134,9 +147,10 @@ timing figures are estimates.
   not at the bump points that the project's check uses.
 - Flat timing (the project's own check, run flat-3 on the signed-off
   pair) fails hold: -76.5 ps at SS and -38.2 ps at FF over the whole
-  design, worst at the egress head register that `egr_ready` loads,
-  where the sign-off command reads +4.6 ps or more; the cause of the
-  difference was not read. Across the slice edges it misses by 0.2 ps
+  design, worst on the path from the `egr_ready` port into the egress
+  head register, where the sign-off command reads +4.6 ps or more: in
+  the flat netlist the constraints count the port's input delay from a
+  register inside a slice, whose clock comes earlier. Across the slice edges it misses by 0.2 ps
   at SS and 4.0 ps at FF; the check keeps only the top's part of each
   net that crosses a slice's edge, which made its hold figure about
   50 ps too low in run top-r4. Setup is met flat (+27.7 ps at SS).
