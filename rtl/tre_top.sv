@@ -68,21 +68,39 @@ module tre_top #(
     .rst_n_sync (fab_rst_sync_n)
   );
 
+  // the fabric reset pin seen in the core domain, asserted at once
+  logic fab_rst_core_n;
+
+  tre_reset_sync u_fab_reset_core (
+    .clk        (core_clk),
+    .rst_n_pin  (fab_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n_sync (fab_rst_core_n)
+  );
+
   // Hold the slices and the slot phases that they follow out of a core
   // reset for the few cycles in which a broadcast command that reached the
-  // slices is applied, so that a reset never leaves the slices with
-  // different templates or staging registers. The record of sends has no
-  // reset, so that it survives the reset it bridges.
+  // slices is applied, so that a core reset never leaves the slices with
+  // different templates or staging registers. The record of sends survives
+  // the core reset that it bridges. The fabric reset clears it and stops the
+  // hold at once, because a power-up asserts both resets: no power-up value
+  // of the record or of the engine's send flag holds the slices out of the
+  // power-up reset.
   logic       upd_broadcast;
   logic [2:0] broadcast_sent;
   logic       phase_rst_n;
   logic       slice_rst_n;
 
   always_ff @(posedge core_clk) begin
-    broadcast_sent <= {broadcast_sent[1:0], upd_broadcast};
+    if (!fab_rst_core_n) begin
+      broadcast_sent <= '0;
+    end else begin
+      broadcast_sent <= {broadcast_sent[1:0], upd_broadcast};
+    end
   end
 
-  assign phase_rst_n = core_rst_sync_n || !scan_mode && (upd_broadcast || broadcast_sent != '0);
+  assign phase_rst_n = core_rst_sync_n
+                    || !scan_mode && fab_rst_core_n && (upd_broadcast || broadcast_sent != '0);
 
   // register the slice reset
   always_ff @(posedge core_clk) begin
