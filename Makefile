@@ -41,6 +41,7 @@ help:
 	@echo "make slice-early      signoff --early on the placed slice"
 	@echo "make top-synth        netlist of the top with the slice as a black box"
 	@echo "make xcheck           four-state reset check of the RTL (Icarus)"
+	@echo "make powerup          sign-off bench from power-up states (ones, three seeds), RTL"
 	@echo "make slice-scan-sim   scan shift through every chain of the placed slice"
 	@echo "make top-scan-sim     the same for the placed top with the slice netlist"
 	@echo "make ci               sign-off bench, slice through placement, early checks"
@@ -235,6 +236,57 @@ xcheck:
 xcheck-bad:
 	$(call xcheck_run,bad,$(filter-out rtl/tre_reset_sync.sv,$(TOP_RTL)) tests/xcheck/bad/tre_reset_sync.sv)
 
+# The sign-off bench from a power-up state, in RTL simulation: every
+# register, memory and uninitialised bench variable starts at ones, then at
+# random from three seeds, and the design's assertions are on from the
+# fourth core edge of the power-up reset, as in the bench itself. Each run
+# passes when its last line, Verilator's closing report aside, is BENCH PASS
+# and no assertion failed.
+POWERUP := $(BUILD)/powerup
+POWERUP_BENCH := $(wildcard tb/macros/*.v) model/tre_model_pkg.sv tb/tre_tb.sv
+POWERUP_TEST ?= formats
+POWERUP_STARTS := ones seed1 seed2 seed3
+
+# compile and run the bench from each start: name, RTL files
+define powerup_run
+	@rm -rf $(POWERUP)/$(1); mkdir -p $(POWERUP)/$(1)
+	@echo "powerup: $(1), compile $(words $(2)) RTL files"
+	$(VERILATOR) --binary --timing --assert --x-initial unique --x-assign unique -j $(NUM_THREADS) \
+	  -Wno-fatal -Wno-lint -Wno-style --top-module tre_tb --Mdir $(POWERUP)/$(1)/obj -o bench \
+	  $(2) $(POWERUP_BENCH) > $(POWERUP)/$(1)/verilator.log 2>&1 || { tail -n 30 $(POWERUP)/$(1)/verilator.log; exit 1; }
+	@failed=0; for start in $(POWERUP_STARTS); do \
+	  case $$start in \
+	    ones) init="+verilator+rand+reset+1" ;; \
+	    seed*) init="+verilator+rand+reset+2 +verilator+seed+$${start#seed}" ;; \
+	  esac; \
+	  $(POWERUP)/$(1)/obj/bench +test=$(POWERUP_TEST) $$init +period_ns=1.0 > $(POWERUP)/$(1)/$$start.log 2>&1 || true; \
+	  if [ "$$(grep -v '^- ' $(POWERUP)/$(1)/$$start.log | tail -n 1)" = "BENCH PASS" ] \
+	     && ! grep -q -e 'BENCH FAIL' -e 'Assertion failed' -e '%Error' $(POWERUP)/$(1)/$$start.log; then \
+	    echo "powerup: $(1) from $$start: pass"; \
+	  else \
+	    failed=1; echo "powerup: $(1) from $$start: fail"; \
+	    grep -m 3 -e 'Assertion failed' -e 'ERROR' -e '%Error' $(POWERUP)/$(1)/$$start.log || tail -n 3 $(POWERUP)/$(1)/$$start.log; \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "powerup: PASS"; else echo "powerup: FAIL"; exit 1; fi
+endef
+
+# The bad run takes a copy of the top whose record of broadcast sends and
+# hold ignore the fabric reset, as before the record's clear, and must end
+# with "powerup: FAIL".
+POWERUP_BAD_TOP := $(POWERUP)/bad_rtl/tre_top.sv
+
+.PHONY: powerup powerup-bad
+powerup:
+	$(call powerup_run,good,$(TOP_RTL))
+powerup-bad:
+	@mkdir -p $(dir $(POWERUP_BAD_TOP))
+	sed -e 's/if (!fab_rst_core_n) begin/if (1'"'"'b0) begin/' -e 's/fab_rst_core_n && (upd_broadcast/(upd_broadcast/' \
+	  rtl/tre_top.sv > $(POWERUP_BAD_TOP)
+	@test "$$(diff rtl/tre_top.sv $(POWERUP_BAD_TOP) | grep -c '^>')" -eq 2 \
+	  || { echo "powerup: the bad copy of tre_top.sv did not take both edits"; exit 1; }
+	$(call powerup_run,bad,$(subst rtl/tre_top.sv,$(POWERUP_BAD_TOP),$(TOP_RTL)))
+
 # Session table fill for ordered and strided TEIDs against random ones,
 # in RTL simulation. It runs on its own, not as a sign-off bench, because
 # its 5-point band is narrower than the spread of random fills and one
@@ -294,7 +346,7 @@ $(SCAN_SIM)/$(1)/compile.sha: $(SCAN_SIM)/$(1)/chains.txt $(SCAN_SIM)/$(1)/netli
 	$$(stamp)
 $(SCAN_SIM)/$(1)/obj/scan_sim: $(SCAN_SIM)/$(1)/compile.sha
 	@echo "scan_sim: compile $(1)"
-	$$(TIME) $(VERILATOR) $(VERILATOR_FLAGS) $(4) --top-module scan_shift_tb -GCHAINS=$$$$(wc -l < $(SCAN_SIM)/$(1)/chains.txt) \
+	$$(TIME) $(VERILATOR) $(VERILATOR_FLAGS) $(4) --top-module scan_shift_tb -GCHAINS=$$(wc -l < $(SCAN_SIM)/$(1)/chains.txt) \
 	  --Mdir $(SCAN_SIM)/$(1)/obj -o scan_sim $(SCAN_SIM)/cells.v $(SCAN_SIM)/$(1)/models.v $(wildcard tb/macros/*.v) \
 	  $(SCAN_SIM)/$(1)/netlist.v $(3) scripts/scan_shift_tb.sv > $(SCAN_SIM)/$(1)/verilator.log 2>&1 \
 	  || { tail -n 30 $(SCAN_SIM)/$(1)/verilator.log; exit 1; }

@@ -42,8 +42,11 @@ asynchronous, and both run at 100 MHz in scan shift. Each reset pin is
 asserted asynchronously and must be held low for at least 20 ns. Both clocks
 must run at their rated frequencies while either reset pin is low.
 ``fab_clk`` may stop between AHB-Lite transfers while both reset pins are
-high. After the core reset ends, the engine clears its session tables for
-256 cycles before ``ing_ready`` rises. ``STATUS`` bit 0 tells software when
+high. At power-up both reset pins are low together. A reset of both
+domains is taken as a power-up, so software writes the templates, source
+addresses and staging register again after it. After the core reset ends,
+the engine clears its session tables for 256 cycles before ``ing_ready``
+rises. ``STATUS`` bit 0 tells software when
 the core side can be accessed.
 
 The block's constraints assume these budgets at its ports, counted from the

@@ -614,7 +614,11 @@ given the same ones.
      - zero
 
 Templates, source addresses and the staging registers are not cleared by
-a reset.
+a reset. After a core reset alone every slice holds the same ones: each
+broadcast command has reached every slice or none. After a reset of both
+domains together, as at power-up, a broadcast command pushed just before
+it may have reached some slices and not others, so software writes them
+again.
 
 Slice selection and way hashes
 ------------------------------
@@ -701,7 +705,8 @@ synchronizer in its own clock domain. Each is also synchronized into the
 other domain. Each reset pin must be held low for at least 20 ns, so that
 both domains see it. Both clocks must run at their rated frequencies while
 either reset pin is low. ``fab_clk`` may stop between AHB-Lite transfers
-while both reset pins are high.
+while both reset pins are high. At power-up both reset pins are low
+together.
 
 A core reset alone: the core domain stops, and every header inside the
 engine is lost. ``ing_ready`` and ``egr_valid`` go low as ``core_rst_n``

@@ -71,15 +71,30 @@ Clocks and resets
 
 The two clocks are asynchronous. Each reset pin is asserted
 asynchronously and released through a two-flop synchronizer
-(``tre_reset_sync``) in its own domain. These are the only flops with an
-asynchronous reset, because no ASAP7 scan flop has one. Every other register
-resets synchronously from the synchronizer output. In ``scan_mode`` the
-synchronizers are bypassed from the pins, so the tester controls the reset.
-The slices receive the synchronized core reset through one register per
-slice, as a synchronous input. That register, and the slot phases of the
-ingress and the dispatch spine that the slices follow, are held out of
-reset for four cycles after the update engine sends a broadcast command,
-so that every slice applies the command before a core reset reaches it.
+(``tre_reset_sync``) in its own domain, and the fabric reset pin also
+through one in the core domain. The synchronizers and the egress port
+register are the only flops with an asynchronous reset, because no ASAP7
+scan flop has one. Every other register resets synchronously from a
+synchronizer output. In ``scan_mode`` the synchronizers are bypassed from
+the pins, so the tester controls the reset. The slices receive the
+synchronized core reset through one register per slice, as a synchronous
+input. That register, and the slot phases of the ingress and the dispatch
+spine that the slices follow, are held out of reset for four cycles after
+the update engine sends a broadcast command, so that every slice applies
+the command before a core reset reaches it.
+
+The record of sends that keeps this hold survives a core reset. The
+fabric reset, through its synchronizer in the core domain, clears the
+record and ends the hold at once. A power-up asserts both resets, so no
+power-up value of the record or of the engine's send flag holds a slice
+out of the power-up reset: every slice is in reset from the second core
+edge of it (the top's register per slice, then the slice's own), and so
+is every slice at a core reset that follows no broadcast. A reset of both
+domains cannot be told from a power-up, so it takes the slices into reset
+without the hold, and a broadcast command sent in the four cycles before
+it may have reached some slices and not others; software writes the
+templates, source addresses and staging register again after such a
+reset, as after power-up.
 
 Each reset is also synchronized into the other domain. The command FIFO is
 held in reset on each side while either reset is asserted, because both
@@ -749,4 +764,8 @@ document. The self-checking top-level testbench compares every egress beat
 with the model, and checks the port rules in every cycle. Its runs and the
 review findings they cover are listed in the design review document
 (Haldena-TRE design review). The slice is tested where it stands, through
-the top's bench.
+the top's bench. The bench's ``formats`` run also runs in RTL simulation from
+power-up states (``make powerup``): every register, memory and bench
+variable at ones, then at random from three seeds, with the design's
+assertions on from the fourth core edge of the power-up reset, so that no
+power-up state holds a slice out of the power-up reset.

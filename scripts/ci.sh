@@ -112,8 +112,10 @@ step top-synth make "${make_flags[@]}" top-synth
 step top-early bash -c "make --no-print-directory ${make_flags[*]} top-early-views | tee /dev/stderr | grep '^SIGNOFF ' | tail -n 1 | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'"
 step top-vt python3 scripts/vt_share.py build/tre_top/synth.v
 
-# four-state reset check and scan shift through every slice chain
+# four-state reset check, the bench from power-up states and scan shift
+# through every slice chain
 step xcheck make "${make_flags[@]}" xcheck
+step powerup make "${make_flags[@]}" powerup
 step slice-scan-sim make "${make_flags[@]}" slice-scan-sim
 
 # the project's own checks on bad inputs
@@ -128,6 +130,7 @@ step_must_fail shift-gates-bad "check_setup in shift mode is not clean" bash -c 
    DESIGN=tre_slice BUILD_DIR=build/tre_slice SIGNOFF_MODE=shift SDC_FILE=build/ci/shift_gates_bad.sdc \
    openroad -no_init -exit flow/reports.tcl"
 step_must_fail xcheck-bad "xcheck: FAIL" make "${make_flags[@]}" xcheck-bad
+step_must_fail powerup-bad "powerup: FAIL" make "${make_flags[@]}" powerup-bad
 step_must_fail scan-sim-bad "scan_sim: FAIL" make "${make_flags[@]}" slice-scan-sim-bad
 
 echo "ci: failed steps: ${failures[*]:-none}"

@@ -100,6 +100,7 @@ step top-floorplan env LEVEL=tre_top ODB=build/tre_top/final.odb openroad -no_in
 step slice-vt python3 scripts/vt_share.py build/tre_slice/views/tre_slice.v
 step top-vt python3 scripts/vt_share.py build/tre_top/final.v
 step xcheck make "${make_flags[@]}" xcheck
+step powerup make "${make_flags[@]}" powerup
 step fill-bench make "${make_flags[@]}" fill-bench
 step slice-scan-sim make "${make_flags[@]}" SCAN_STAGE=final slice-scan-sim
 step top-scan-sim make "${make_flags[@]}" SCAN_STAGE=final top-scan-sim
@@ -119,6 +120,7 @@ step handoff make "${make_flags[@]}" handoff
 
 # the same checks on bad inputs
 step_must_fail xcheck-bad "xcheck: FAIL" make "${make_flags[@]}" xcheck-bad
+step_must_fail powerup-bad "powerup: FAIL" make "${make_flags[@]}" powerup-bad
 step_must_fail scan-sim-bad "scan_sim: FAIL" make "${make_flags[@]}" SCAN_STAGE=final slice-scan-sim-bad
 step_must_fail vt-share-bad "vt_share: FAIL" python3 scripts/vt_share.py tests/cases/vt_share_over.v
 step_must_fail flat-timing-bad "but no parasitics: u_slice5" make "${make_flags[@]}" flat-timing-bad

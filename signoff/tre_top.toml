@@ -83,7 +83,7 @@ reason = "status level, request and acknowledge toggles and Gray-coded FIFO poin
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n", "u_core_reset.stage2", "u_fab_reset.stage2"]
 modes = ["func"]
-reason = "reset pins into their domain's synchronizer, and each synchronized reset into the other domain's running flag"
+reason = "reset pins into their domain's synchronizer and the fabric reset pin also into a core-domain synchronizer that clears the record of broadcast sends, and each synchronized reset into the other domain's running flag"
 
 # In scan shift, scan_mode bypasses the synchronizers and the tester holds
 # both reset pins steady. scan_en, held high, keeps every scan flop on its

@@ -97,7 +97,7 @@ reason = "status level, request and acknowledge toggles and Gray-coded FIFO poin
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n", "u_core_reset.stage2", "u_fab_reset.stage2"]
-reason = "reset pins into their domain's synchronizer, and each synchronized reset into the other domain's running flag"
+reason = "reset pins into their domain's synchronizer and the fabric reset pin also into a core-domain synchronizer that clears the record of broadcast sends, and each synchronized reset into the other domain's running flag"
 
 [[crossing]]
 scheme = "qualified"

@@ -61,6 +61,7 @@ failing test, and are listed here.
 | `ing_ready` and the egress valid, data, meta and last are gated with the synchronized core reset. | A core reset took one more beat at each port at the edge after `core_rst_n` fell (bench run core_reset). |
 | The egress outputs are gated by a port register of their own, cleared with the synchronized core reset at once and opened one edge after its release, when the output registers are still clear (an assertion in the egress holds them so). | Run top-r12: with the synchronized core reset itself on the egress gates, the 30 worst endpoints were egress outputs, -71.3 ps at SS after the tree, through the reset's tree across the core. |
 | A broadcast command waits until no slice has a command queued or in hand; the slices' reset register and the ingress and dispatch slot phases are held out of a core reset for four cycles after it is sent. | A core reset during a broadcast left the slices with different templates or staging registers (bench run core_reset). |
+| The fabric reset, through a synchronizer of its own in the core domain, clears the record of broadcast sends and ends the broadcast hold at once; a reset of both domains is taken as a power-up. | The gate-level runs of sign-off runs signoff-top-3 and signoff-top-5 from ones: the record, which had no reset, and the engine's send flag held the slices out of the power-up reset for up to four more cycles (`make powerup-bad`). |
 
 ## Targets
 
@@ -186,8 +187,8 @@ run --early` on the placed slice and on the top's netlist (with timing
 views of the placed slice, so that unclocked registers and unconstrained
 endpoints are judged at the top too), the project's
 floorplan and scan check and threshold-voltage share check, the four-state
-reset check and the scan shift simulation, and each of those checks on a
-bad input. It ends with a line `ci: N passed, N failed`.
+reset check, the sign-off bench from power-up states, and the scan shift
+simulation, and each of those checks on a bad input. It ends with a line `ci: N passed, N failed`.
 
 Results go to `build/`, which is best made a link to a folder outside the
 checkout. `NUM_THREADS` (default 4) pins the thread count of every tool;
@@ -211,6 +212,7 @@ route, 8 for its repair and 14 for its routes and its mend
 | `make ir-drop` | static drop of the slice and of the top, added per rail |
 | `make keepout` | keep-out of the routed top clear of cells and M1 to M7 |
 | `make xcheck`, `make slice-scan-sim`, `make top-scan-sim` | four-state reset check, scan shift through every chain |
+| `make powerup` | the sign-off bench in RTL simulation from power-up states (every register, memory and bench variable at ones, then at random from three seeds), the design's assertions on from the fourth core edge of the power-up reset; `make powerup-bad` runs it on a copy of the top whose broadcast hold ignores the fabric reset and must fail |
 | `make ir-activity`, `make ir-maps` | workload activity of the final netlists for the drop, drop map pictures |
 | `make fill-bench` | session table fill at the first FULL for random, consecutive and strided TEIDs |
 | `make pictures` | layout pictures of the routed top and slice |
