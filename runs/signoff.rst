@@ -688,6 +688,24 @@ back in place::
   instead (435.2 mW, and the same slack).
 - It took 35 minutes, the DRC deck most of it.
 
+Slice, signoff-slice-17
+-----------------------
+
+``signoff run signoff/tre_slice.toml --record -j 5`` judged run slice-r16
+again after commit 6eaabac changed ``rtl/tre_top.sv`` (the fabric reset
+clears the record of broadcast sends), since the slice's bench is the
+top's and the top's levels check read signoff-slice-16 as stale ("changed
+since: rtl/tre_top.sv")::
+
+    SIGNOFF PASS tre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- Figures as in signoff-slice-16: setup +29.6 ps at SS, hold +2.8 ps at
+  FF, 50.07 mW, 22,632 cells synthesized; gatesim 24 of 24; mutants
+  survivors 6, 19, 25 and 101 (control), the same draw.
+- ``runs/signoff.csv`` was recorded with the same figures, so it did not
+  change. It took 18 minutes beside the top's clock tree and global route
+  stages of run top-r14. It is the slice's sign-off of record.
+
 Flat timing, flat-3
 -------------------
 
