@@ -346,7 +346,7 @@ $(SCAN_SIM)/$(1)/compile.sha: $(SCAN_SIM)/$(1)/chains.txt $(SCAN_SIM)/$(1)/netli
 	$$(stamp)
 $(SCAN_SIM)/$(1)/obj/scan_sim: $(SCAN_SIM)/$(1)/compile.sha
 	@echo "scan_sim: compile $(1)"
-	$$(TIME) $(VERILATOR) $(VERILATOR_FLAGS) $(4) --top-module scan_shift_tb -GCHAINS=$$(wc -l < $(SCAN_SIM)/$(1)/chains.txt) \
+	$$(TIME) $(VERILATOR) $(VERILATOR_FLAGS) $(4) --top-module scan_shift_tb -GCHAINS=$$$$(wc -l < $(SCAN_SIM)/$(1)/chains.txt) \
 	  --Mdir $(SCAN_SIM)/$(1)/obj -o scan_sim $(SCAN_SIM)/cells.v $(SCAN_SIM)/$(1)/models.v $(wildcard tb/macros/*.v) \
 	  $(SCAN_SIM)/$(1)/netlist.v $(3) scripts/scan_shift_tb.sv > $(SCAN_SIM)/$(1)/verilator.log 2>&1 \
 	  || { tail -n 30 $(SCAN_SIM)/$(1)/verilator.log; exit 1; }
