@@ -590,3 +590,13 @@ without taps and macros.
      - 0 (router)
      - 11,736 um2 (routed, before the routed repair)
      - top-r13.rst
+   * - top-r14
+     - top
+     - the top from synthesis on the RTL in which the fabric reset clears the record of broadcast sends, and slice-r16's views; repair stage, detailed route to its pass limit (7 violations); routed repair started
+     - -2.8 ps routed (-0.2 ps after repair); shift mode -21.6 ps routed
+     - -3.2 ps routed
+     - -11.2 ps (FF, routed)
+     - 0
+     - 7 (router)
+     - 11,791 um2 (routed)
+     - top-r14.rst

@@ -25,25 +25,29 @@ the Haldena-TRE specification, section Floorplan.
 The design is **not signed off**: the slice is, the top is not. The
 slice of run slice-r16, built by make from synthesis in an empty build
 folder on the current RTL and constraints, has **SIGNOFF PASS** in
-sign-off run signoff-slice-16: setup +29.6 ps at SS, hold +2.8 ps at FF
+sign-off run signoff-slice-17: setup +29.6 ps at SS, hold +2.8 ps at FF
 and +18.0 ps at SS in both modes, no pin over the slew limit, 0 router
 violations, DRC and LVS clean, IR drop 0.82% on VDD and 0.72% on VSS,
 50.1 mW, and in shift mode every register clocked and no endpoint
-unconstrained (`runs/slice-r16.rst`). The top of run top-r13, built by
-make from synthesis through its routed repair and its mend stage on the
-routed top, meets every sign-off check but the gate-level simulation in
-sign-off run signoff-top-5: setup +40.8 ps at SS, hold +1.3 ps at FF,
-+3.9 ps at TT and +4.6 ps at SS in both modes, no pin over the slew
-limit, a buffer at every port, 0 router violations, DRC (352 of 1,760
-windows) and LVS clean, IR drop 0.73% on VDD and 0.85% on VSS, and
-435.2 mW with the slices in signoff-top-4 on the same layout. Its levels
-check failed too, on the slice's report, which the slice's run
-signoff-slice-16 emptied as both started, and passed when run again
-alone (`runs/top-r13.rst`, `runs/signoff.rst`). The gate-level
-runs fail with registers started at ones, because the record of
-broadcast sends, which has no reset, holds the slices out of the
-power-up reset for up to four more cycles; the RTL is not mended. The
-timing figures are estimates, since the SRAMs have a typical view only.
+unconstrained (`runs/slice-r16.rst`, `runs/signoff.rst`). The top's RTL
+changed at commit 6eaabac: the fabric reset clears the record of
+broadcast sends, so that no power-up state holds the slices out of the
+power-up reset (`make powerup` passes from ones and three random starts,
+and fails on the hold as it was). The top on that RTL, run top-r14, is
+built by make through its route stage (setup -2.8 ps at SS, hold
+-11.2 ps at FF, 7 router violations, and shift-mode setup -21.6 ps at SS
+on the fabric reset pin's path, a class new with this RTL); its routed
+repair, mend stage, GDS and sign-off have not run to their end
+(`runs/top-r14.rst`). The last top that sign-off judged, run top-r13 on
+the RTL before that commit, met every check but the gate-level
+simulation in sign-off run signoff-top-5: setup +40.8 ps at SS, hold
++1.3 ps at FF, +3.9 ps at TT and +4.6 ps at SS in both modes, no pin over
+the slew limit, a buffer at every port, 0 router violations, DRC (352 of
+1,760 windows) and LVS clean, IR drop 0.73% on VDD and 0.85% on VSS, and
+435.2 mW with the slices in signoff-top-4 on the same layout
+(`runs/top-r13.rst`, `runs/signoff.rst`). Its gate-level runs failed
+from ones on the power-up fault that commit 6eaabac mends. The timing
+figures are estimates, since the SRAMs have a typical view only.
 What is still open is listed below and in `signoff/pending`.
 
 ## RTL freeze
@@ -72,15 +76,15 @@ timing figures are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.0 ns, WNS >= 0 | slice -163.5 ps, 198 endpoints, routed clean and repaired, RTL before the freeze changes | signoff-slice-4 on slice-r6 |
-| | | slice on the current RTL: +29.6 ps, TNS 0, signed off | signoff-slice-16 on slice-r16 |
-| | | top on the current RTL: +40.8 ps (-45.1 ps at 3 endpoints of the egress head register before the mend stage, signoff-top-3); the top is not signed off | signoff-top-5 on top-r13 |
+| | | slice on the current RTL: +29.6 ps, TNS 0, signed off | signoff-slice-17 on slice-r16 |
+| | | top on the RTL before commit 6eaabac: +40.8 ps (-45.1 ps at 3 endpoints of the egress head register before the mend stage, signoff-top-3); the top is not signed off | signoff-top-5 on top-r13 |
 | | | flat, top with slices: +27.7 ps | flat-3 on slice-r16 and top-r13 |
 | hold at FF and SS | >= 0 with 8 ps uncertainty | slice met (+0.9 ps at FF) | signoff-slice-4 on slice-r6 |
-| | | slice on the current RTL: +2.8 ps at FF, +18.0 ps at SS, +9.4 ps at TT, both modes, every register clocked in shift mode, signed off | signoff-slice-16 on slice-r16 |
-| | | top on the current RTL: +1.3 ps at FF, +3.9 ps at TT, +4.6 ps at SS, both modes | signoff-top-5 on top-r13 |
+| | | slice on the current RTL: +2.8 ps at FF, +18.0 ps at SS, +9.4 ps at TT, both modes, every register clocked in shift mode, signed off | signoff-slice-17 on slice-r16 |
+| | | top on the RTL before commit 6eaabac: +1.3 ps at FF, +3.9 ps at TT, +4.6 ps at SS, both modes | signoff-top-5 on top-r13 |
 | | | flat, top with slices: **miss**, -76.5 ps at SS and -38.2 ps at FF from `egr_ready` into the egress head register (the port's budget counted from a register inside a slice), -4.0 ps at FF across slice edges | flat-3 on slice-r16 and top-r13 |
-| slew at every corner | at most 320 ps | slice: 0 pins over, worst 307.5 ps at SS | signoff-slice-16 on slice-r16 |
-| | | top: 0 pins over, worst 306.9 ps at FF | signoff-top-5 on top-r13 |
+| slew at every corner | at most 320 ps | slice: 0 pins over, worst 307.5 ps at SS | signoff-slice-17 on slice-r16 |
+| | | top on the RTL before commit 6eaabac: 0 pins over, worst 306.9 ps at FF | signoff-top-5 on top-r13 |
 | fabric clock | 2.5 ns | routed; shift and func setup met at SS | top-r3 |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the constraints; early check passes | ci |
 | port budgets | ingress 450 ps in, egress 500 ps out, AHB-Lite 1.0 ns; scan ports a third of the shift period, shift mode only | in the constraints; early check passes | ci |
@@ -88,8 +92,8 @@ timing figures are estimates.
 | channels between slices | at most 12 um | 5.83 um, routed top | top-r3 |
 | SLVT share at each level | at most 32% | slice 2.0%, top 3.3% (routed netlists) | slice-r6, top-r3 |
 | static IR drop per rail, engine | at most 3% (top 2.0%, slice 1.0%) | VDD 2.44% (top 1.70% + slice 0.74%), VSS 2.44% (1.66% + 0.78%) at TT and the workload's power | ir-1 on slice-r6 and top-r3 |
-| | | slice on the current RTL, the sign-off command's IR check: VDD 0.82%, VSS 0.72% (its limit 1.0%) | signoff-slice-16 on slice-r16 |
-| | | top on the current RTL, the sign-off command's IR check over the top's M9 pins: VDD 0.73%, VSS 0.85% (its limit 2.0%) | signoff-top-5 on top-r13 |
+| | | slice on the current RTL, the sign-off command's IR check: VDD 0.82%, VSS 0.72% (its limit 1.0%) | signoff-slice-17 on slice-r16 |
+| | | top on the RTL before commit 6eaabac, the sign-off command's IR check over the top's M9 pins: VDD 0.73%, VSS 0.85% (its limit 2.0%) | signoff-top-5 on top-r13 |
 | keep-out, no cells or M1 to M7 wires | 25 x 25 um | clear | top-r3 |
 | headers per 1,000 cycles | at least 500 | 500 | bench workload |
 | first ingress beat to first egress beat | at most 24 cycles | 21 | bench workload |
@@ -111,7 +115,7 @@ timing figures are estimates.
 ## What is open
 
 - Hold margins are thin at both levels: +2.8 ps at FF in the slice
-  (signoff-slice-16) and +1.3 ps at FF in the top, at scan inputs of the
+  (signoff-slice-17) and +1.3 ps at FF in the top of run top-r13, at scan inputs of the
   egress buffer (signoff-top-5).
 - The top's layout comes from three detailed routes of every net (the
   route stage, the routed repair and the mend stage), about 2 h 20 min
@@ -128,17 +132,27 @@ timing figures are estimates.
   scan inputs into the slices in functional mode (a bench assertion holds
   `scan_en` low in every functional run), and the reset pins in scan
   shift, which rests on the tester holding them steady.
-- The broadcast hold keeps the slices out of the power-up reset: the
-  record of broadcast sends (no reset) and the update engine's send flag
-  (a register with a synchronous reset, and an opcode with none) power up
-  at random and hold the slices' reset register high for up to four more
-  cycles, so the slices run on their power-up state, and the slice
-  assertion `res_valid == win_valid` fails in the gate-level runs from
-  ones (signoff-top-3, signoff-top-5). State that no sent broadcast set
-  must not hold the slices out of a reset; the RTL mend, a bench test
-  that fails before it, and the top's rebuild are open. A bench guard of
-  eight edges in place of four made those runs pass (signoff-top-4) and
-  was taken back, since it hid the fault.
+- The top is not rebuilt to sign-off on the current RTL: run top-r14
+  stands at its route stage. Its routed repair, mend stage, GDS, the
+  top's sign-off run and flat timing are open, and the pending row
+  `tre_top:gatesim` stays until the top's gate-level runs pass; on the
+  RTL, `make powerup` passes from ones and three random starts.
+- Shift-mode setup at SS misses by 21.6 ps on run top-r14's route stage,
+  from the `fab_rst_n` pin to the AHB read data registers within the
+  reset pins' 1.0 ns maximum delay: in scan shift the synchronizers pass
+  the pins, and the pin's net, from the south edge, now also branches to
+  the core-domain synchronizer at the middle of the spine. The routed
+  repair repairs setup in functional mode only and the mend stage
+  resizes only delay cells in shift mode, so the flow does not repair
+  this class yet. A trial of the resizer's setup repair in shift mode on
+  the routed database stopped on RSZ-0074 (no tree from the global
+  routes of one net on that path).
+- A reset of both domains together cannot be told from a power-up, so
+  it takes the slices into reset without the broadcast hold, and a
+  broadcast command sent in the four cycles before it may reach some
+  slices and not others; the interface asks software to write the
+  templates, source addresses and staging register again after such a
+  reset.
 - The slice starts at 57.9% of its rows against the specification's 52%
   (listed miss, `signoff/pending`).
 - The spine's last two M5 strap pairs are left out of the top's east end
