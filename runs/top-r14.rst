@@ -104,8 +104,8 @@ Stage's end::
   route made it -21.6 ps. Read from the path report and the instances'
   places (a probe of the routed database, not a project file).
 - The routed repair (``flow/top/eco.tcl``) repairs setup in functional
-  mode alone, and the mend stage only resizes delay cells on shift-mode
-  setup paths, so this class is not repaired by the flow as it stands.
+  mode alone, and the mend stage of commit f5a71c6 only resized delay
+  cells on shift-mode setup paths, so the flow did not repair this class.
 
 Routed repair
 -------------
@@ -130,12 +130,22 @@ Not done
 
 - The end of the routed repair, the mend stage, the GDS, the top's
   sign-off run and flat timing on this RTL.
-- The shift-mode setup class above. A probe on a copy of the mend
-  stage's opening (the routed database read with its SPEF, the fill
-  taken out, the tree held, an incremental global route started), then
-  the resizer's setup repair in shift mode, stopped at its first pass
-  with ``RSZ-0074 Failed to build tree from global routes for pin
-  '_59532_/Y' and net '_34583_'``, a net on that path. A repair of this
-  class in the flow is open.
+- The shift-mode setup class above, in the flow. Probes on the route
+  stage's database, opened as the mend stage opens its own (the routed
+  database read with its SPEF, the tree held, the fill taken out, an
+  incremental global route started; not project files):
+
+  - the resizer's setup repair in shift mode alone stopped at its first
+    pass with ``RSZ-0074 Failed to build tree from global routes for pin
+    '_59532_/Y' and net '_34583_'``, a net on that path;
+  - with the design repair first, in shift mode with the routed repair's
+    20% slew and capacitance margins, the setup repair resized 4 cells
+    and took shift-mode setup at SS from -21.6 ps to +64.7 ps; functional
+    setup and hold at SS and FF stayed as routed (-2.8 ps, -7.3 ps and
+    -11.2 ps).
+
+  The mend stage now takes those two steps after its port buffers, with
+  the routed repair's setup margin of 50 ps, since the route of every net
+  follows. It has not run with them.
 - Why the repair stage's hold repair took about two hours for 30 buffers
   was not found.

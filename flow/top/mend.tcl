@@ -1,7 +1,7 @@
 # Mend on the routed top: a buffer at each output port that logic drives,
-# smaller delay cells on the paths short of the setup margin, and a delay
-# cell in front of each pin short of the hold margin, then a detailed
-# route of every net on its guide
+# setup repair in shift mode, smaller delay cells on the paths short of
+# the setup margin, and a delay cell in front of each pin short of the
+# hold margin, then a detailed route of every net on its guide
 
 set stage_name mend
 source flow/common.tcl
@@ -144,6 +144,23 @@ foreach mode {func shift} {
   read_mode $mode
   report_corners "port buffers" $mode
 }
+
+# Setup in shift mode, which the routed repair does not repair: in scan
+# shift the synchronizers pass the reset pins, so fab_rst_n reaches the
+# AHB read data registers' synchronous reset through logic, within the
+# reset pins' 1.0 ns maximum delay, on a net that also runs to the
+# core-domain synchronizer in the middle of the spine (run top-r14: -21.6 ps
+# at SS after the route stage). The resizer's setup repair needs its design
+# repair first on the routed database: without it, it stopped on RSZ-0074
+# at a net of that path.
+repair_design_free shift -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes 10
+read_mode func
+foreach mode {func shift} {
+  read_mode $mode
+  report_corners "shift setup repaired" $mode
+}
+read_mode func
 
 # Setup under the flow's setup margin: a delay cell that the hold repair
 # put on the path drives its loads with a slew of its own size (run

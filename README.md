@@ -36,7 +36,8 @@ power-up reset (`make powerup` passes from ones and three random starts,
 and fails on the hold as it was). The top on that RTL, run top-r14, is
 built by make through its route stage (setup -2.8 ps at SS, hold
 -11.2 ps at FF, 7 router violations, and shift-mode setup -21.6 ps at SS
-on the fabric reset pin's path, a class new with this RTL); its routed
+on the fabric reset pin's path, a class new with this RTL, which the
+mend stage now repairs); its routed
 repair, mend stage, GDS and sign-off have not run to their end
 (`runs/top-r14.rst`). The last top that sign-off judged, run top-r13 on
 the RTL before that commit, met every check but the gate-level
@@ -142,11 +143,13 @@ timing figures are estimates.
   reset pins' 1.0 ns maximum delay: in scan shift the synchronizers pass
   the pins, and the pin's net, from the south edge, now also branches to
   the core-domain synchronizer at the middle of the spine. The routed
-  repair repairs setup in functional mode only and the mend stage
-  resizes only delay cells in shift mode, so the flow does not repair
-  this class yet. A trial of the resizer's setup repair in shift mode on
-  the routed database stopped on RSZ-0074 (no tree from the global
-  routes of one net on that path).
+  repair repairs setup in functional mode only; the mend stage now
+  repairs it in shift mode too, after a design repair, since the
+  resizer's setup repair alone stopped on RSZ-0074 (no tree from the
+  global routes of one net on that path). Tried as a probe on the route
+  stage's database, the two took shift-mode setup to +64.7 ps at SS by
+  resizing 4 cells, with functional timing unchanged; the mend stage has
+  not run with it.
 - A reset of both domains together cannot be told from a power-up, so
   it takes the slices into reset without the broadcast hold, and a
   broadcast command sent in the four cycles before it may reach some
