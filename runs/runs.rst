@@ -592,7 +592,7 @@ without taps and macros.
      - top-r13.rst
    * - top-r14
      - top
-     - the top from synthesis on the RTL in which the fabric reset clears the record of broadcast sends, and slice-r16's views; repair stage, detailed route to its pass limit (7 violations); routed repair started
+     - the top from synthesis on the RTL in which the fabric reset clears the record of broadcast sends, and slice-r16's views; repair stage, detailed route to its pass limit (7 violations); routed repair stopped in its route at 15 violations after seven passes
      - -2.8 ps routed (-0.2 ps after repair); shift mode -21.6 ps routed
      - -3.2 ps routed
      - -11.2 ps (FF, routed)

@@ -122,13 +122,24 @@ wires and its estimates for the changed nets::
     eco: 752 cells added, 1964 nets changed
     eco: wires taken off 78503 nets to route on their guides, 0 without a guide keep theirs
 
-Its detailed route of every net had not ended when this record was
-written.
+Its detailed route of every net, with each pass's elapsed time::
+
+    29864  17 min 35 s
+     4103  26 min 24 s
+     2935  19 min 35 s
+       79  12 min 44 s
+       19   6 min 21 s
+       15   5 min 17 s
+       15   5 min 42 s
+
+It was still in its passes, at 15 violations, when it was stopped at
+the end of the working time, so the stage wrote no ``eco.odb``. Restarted,
+it begins again from the route stage's database.
 
 Not done
 --------
 
-- The end of the routed repair, the mend stage, the GDS, the top's
+- The routed repair again to its end, the mend stage, the GDS, the top's
   sign-off run and flat timing on this RTL.
 - The shift-mode setup class above, in the flow. Probes on the route
   stage's database, opened as the mend stage opens its own (the routed

@@ -37,9 +37,9 @@ and fails on the hold as it was). The top on that RTL, run top-r14, is
 built by make through its route stage (setup -2.8 ps at SS, hold
 -11.2 ps at FF, 7 router violations, and shift-mode setup -21.6 ps at SS
 on the fabric reset pin's path, a class new with this RTL, which the
-mend stage now repairs); its routed
-repair, mend stage, GDS and sign-off have not run to their end
-(`runs/top-r14.rst`). The last top that sign-off judged, run top-r13 on
+mend stage now repairs). Its routed repair was stopped in its route of
+every net, at 15 violations after seven passes, and its mend stage, GDS
+and sign-off have not run (`runs/top-r14.rst`). The last top that sign-off judged, run top-r13 on
 the RTL before that commit, met every check but the gate-level
 simulation in sign-off run signoff-top-5: setup +40.8 ps at SS, hold
 +1.3 ps at FF, +3.9 ps at TT and +4.6 ps at SS in both modes, no pin over
@@ -134,7 +134,8 @@ timing figures are estimates.
   `scan_en` low in every functional run), and the reset pins in scan
   shift, which rests on the tester holding them steady.
 - The top is not rebuilt to sign-off on the current RTL: run top-r14
-  stands at its route stage. Its routed repair, mend stage, GDS, the
+  stands at its route stage. Its routed repair (stopped in its route),
+  mend stage, GDS, the
   top's sign-off run and flat timing are open, and the pending row
   `tre_top:gatesim` stays until the top's gate-level runs pass; on the
   RTL, `make powerup` passes from ones and three random starts.
